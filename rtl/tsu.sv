@@ -269,7 +269,7 @@ module tsu #(
   logic [3:0]   look_valid;
   logic [5:0]   look_index;
   logic [43:0]  look_length;
-  logic [255:0] tile_used;
+  logic [255:0] next_used;
   logic [3:0]   rot_full;
   logic         rot_release;
   logic         mem_release;
@@ -337,7 +337,7 @@ module tsu #(
       .look_valid    (look_valid[bank]),
       .look_index    (look_index),
       .look_length   (look_length[11 * bank +: 11]),
-      .tile_used     (tile_used[64 * bank +: 64]),
+      .next_used     (next_used[64 * bank +: 64]),
       .rot_full      (rot_full[bank]),
       .rot_release   (rot_release),
       .mem_release   (mem_release),
@@ -353,7 +353,7 @@ module tsu #(
     .core_rst     (core_rst),
     .test_en      (scan_en),
     .rot_full     (rot_full),
-    .tile_used    (tile_used),
+    .next_used    (next_used),
     .look_valid   (look_valid),
     .look_index   (look_index),
     .look_length  (look_length),

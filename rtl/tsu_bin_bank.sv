@@ -25,7 +25,7 @@ module tsu_bin_bank #(
   input  logic         look_valid,
   input  logic [5:0]   look_index,
   output logic [10:0]  look_length,
-  output logic [63:0]  tile_used,
+  output logic [63:0]  next_used,
   output logic         rot_full,
   input  logic         rot_release,
   input  logic         mem_release,
@@ -92,6 +92,9 @@ module tsu_bin_bank #(
   logic        in_parity;
   logic        run_parity;
   logic [10:0] emit_left;
+  logic        emit_left_nz;
+  logic [1:0]  total_nz;
+  logic        base_nz;
   logic [10:0] run_total;
   logic        rot_held;
   logic [1:0]  mem_busy;
@@ -289,9 +292,11 @@ module tsu_bin_bank #(
     if (move_in) begin
       run_total <= total[in_parity];
     end
-    emit_left <= emit_base - 11'(emit);
+    emit_left    <= emit_base - 11'(emit);
+    emit_left_nz <= emit ? !emit_final : base_nz;
     if (scan_last) begin
-      total[scan_parity] <= scan_sum + group_sum[3];
+      total[scan_parity]    <= scan_sum + group_sum[3];
+      total_nz[scan_parity] <= (scan_sum + group_sum[3]) != '0;
     end
 
     if (core_rst) begin
@@ -309,7 +314,7 @@ module tsu_bin_bank #(
       mem_done <= mem_release;
 
       if (move_in) begin
-        state <= (total[in_parity] != '0) ? RUN : DONE;
+        state <= total_nz[in_parity] ? RUN : DONE;
       end else if (move_out) begin
         state <= EMPTY;
       end else if (finishing) begin
@@ -367,10 +372,35 @@ module tsu_bin_bank #(
     for (int i = 0; i < 64; i++) begin
       rot[i] <= end_offset[i];
     end
-    tile_used[0] <= end_offset[0] != '0;
-    for (int i = 1; i < 64; i++) begin
-      tile_used[i] <= end_offset[i] != end_offset[i - 1];
+  end
+
+  // tile map of the batch that moves out next, taken from its offset table when it moves in: a tile is
+  // used when its start offset differs from the next one's (or, for the last tile, from the total). The
+  // read-out copies it next to its tile walk while this bank's read-out table is free, so that the walk
+  // reads no long wire.
+  logic [10:0] in_start [65];
+  logic [63:0] used_in;
+  logic        used_clk;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      in_start[i] = in_parity ? count[1][i] : count[0][i];
     end
+    in_start[64] = in_parity ? total[1] : total[0];
+    for (int i = 0; i < 64; i++) begin
+      used_in[i] = in_start[i + 1] != in_start[i];
+    end
+  end
+
+  tsu_clock_gate u_used_gate (
+    .clk     (clk),
+    .en      (move_in),
+    .test_en (test_en),
+    .gclk    (used_clk)
+  );
+
+  always_ff @(posedge used_clk) begin
+    next_used <= used_in;
   end
 
   // box queue
@@ -382,7 +412,13 @@ module tsu_bin_bank #(
   logic        push_low;
   logic        push_high;
   logic        pop;
-  logic [4:0]  push_base;
+  logic [DEPTH:0] count_at;
+  logic [DEPTH - 1:0] low_at;
+  logic [DEPTH - 1:0] high_at;
+  logic [4:0]  count_keep;
+  logic [4:0]  count_pop;
+  logic [4:0]  free_keep;
+  logic [4:0]  free_pop;
   entry_t      low_entry;
   entry_t      high_entry;
   entry_t      queue_next [DEPTH];
@@ -391,7 +427,6 @@ module tsu_bin_bank #(
   assign push_high    = replay_valid && box_touches(replay_word[23:16]);
   assign low_entry    = box_entry(replay_word[15:0], {replay_index, 1'b0});
   assign high_entry   = box_entry(replay_word[31:16], {replay_index, 1'b1});
-  assign push_base    = queue_count - 5'(pop);
 
   // the replay word is registered here before its boxes are split, because it arrives over a long wire
   logic replay_clk;
@@ -431,18 +466,39 @@ module tsu_bin_bank #(
     .gclk    (queue_clk)
   );
 
+  // pop comes late in the cycle, so the counts and entry selects are formed for both of its values first
+  assign count_keep = queue_count + 5'(push_low) + 5'(push_high);
+  assign count_pop  = queue_count - 5'd1 + 5'(push_low) + 5'(push_high);
+  assign free_keep  = queue_free - 5'(push_low) - 5'(push_high);
+  assign free_pop   = queue_free + 5'd1 - 5'(push_low) - 5'(push_high);
+
+  always_comb begin
+    for (int i = 0; i <= DEPTH; i++) begin
+      count_at[i] = queue_count == 5'(i);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      low_at[i] = push_low && (pop ? count_at[i + 1] : count_at[i]);
+      if (i == 0) begin
+        high_at[i] = push_high && !push_low && (pop ? count_at[1] : count_at[0]);
+      end else begin
+        high_at[i] = push_high && (pop ? (push_low ? count_at[i] : count_at[i + 1])
+                                       : (push_low ? count_at[i - 1] : count_at[i]));
+      end
+    end
+  end
+
   always_ff @(posedge queue_clk) begin
     if (core_rst) begin
       queue_count <= '0;
       queue_free  <= 5'(DEPTH);
     end else begin
-      queue_count <= push_base + 5'(push_low) + 5'(push_high);
-      queue_free  <= 5'(DEPTH) - push_base - 5'(push_low) - 5'(push_high);
+      queue_count <= pop ? count_pop : count_keep;
+      queue_free  <= pop ? free_pop : free_keep;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_low && (push_base == 5'(i))) begin
+      if (low_at[i]) begin
         queue[i] <= low_entry;
-      end else if (push_high && ((push_base + 5'(push_low)) == 5'(i))) begin
+      end else if (high_at[i]) begin
         queue[i] <= high_entry;
       end else if (pop) begin
         queue[i] <= queue_next[i];
@@ -505,8 +561,10 @@ module tsu_bin_bank #(
   assign col_end = col_now == head.col_last;
   assign box_end = col_end && (row_now == head.row_last);
 
+  // whether the pairs left are zero is kept in registers, so that emit and pop wait for no count
   assign emit_base  = move_in ? total[in_parity] : emit_left;
-  assign emit       = (queue_count != '0) && (emit_base != '0) && (move_in || (state == RUN));
+  assign base_nz    = move_in ? total_nz[in_parity] : emit_left_nz;
+  assign emit       = (queue_count != '0) && base_nz && (move_in || (state == RUN));
   assign emit_final = emit_base == 11'd1;
   assign pop        = emit && box_end;
 

@@ -4,7 +4,7 @@ module tsu_bin_out (
   input  logic         test_en,
 
   input  logic [3:0]   rot_full,
-  input  logic [255:0] tile_used,
+  input  logic [255:0] next_used,
   output logic [3:0]   look_valid,
   output logic [5:0]   look_index,
   input  logic [43:0]  look_length,
@@ -69,6 +69,26 @@ module tsu_bin_out (
   logic         release_wait;
   logic [2:0]   fifo_count;
   logic [2:0]   in_flight;
+
+  // each bank's tile map, copied while that bank's read-out table is free or being released; the bank
+  // fills its table from the same map when it passes a boundary, so the copy holds the map of the table
+  // from that edge until the walk releases it
+  logic [255:0] tile_used;
+
+  for (genvar b = 0; b < 4; b++) begin : g_used
+    logic used_clk;
+
+    tsu_clock_gate u_used_gate (
+      .clk     (clk),
+      .en      (!rot_full[b] || rot_release || release_wait),
+      .test_en (test_en),
+      .gclk    (used_clk)
+    );
+
+    always_ff @(posedge used_clk) begin
+      tile_used[64 * b +: 64] <= next_used[64 * b +: 64];
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < 256; t++) begin
