@@ -13,19 +13,19 @@ State of the views
 
 The layout is placed but not yet routed, so the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF and the SDC) are not yet
-built. The outline and pin order below are those of run P2 and are fixed at
+built. The outline and pin order below are those of run P4 and are fixed at
 RTL freeze.
 
 Outline and pins
 ================
 
-.. table:: Outline of run P2
+.. table:: Outline of run P4
 
    ===============  ======================================
    Item             Value
    ===============  ======================================
-   core             275.13 x 183.33 um, 3:2, long edge north
-   die              277.29 x 185.49 um
+   core             279.02 x 186.03 um, 3:2, long edge north
+   die              281.18 x 188.19 um
    core offset      1.08 um on every side
    routing layers   M1 to M7 for signals
    power layers     M8 and M9, pins on the M9 straps
@@ -35,8 +35,8 @@ The north edge carries the three streams in the bridge's order, west to east:
 vertex, record, bin-list. Each bus has bit 0 at its west end, and the control
 signals of a stream follow its data bits. The pins are on M5, spread evenly
 over the stretch of the edge above the stream's own logic (the record pins
-over the record FIFO's two macro pairs). The south edge carries AHB-Lite, ``clk``, ``hclk``,
-``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in`` and
+over the record FIFO's two macro pairs). The south edge carries AHB-Lite,
+``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` at a 0.6 um pitch.
 
 Clocks and resets

@@ -535,12 +535,12 @@ The macros take 9,174 um2: four ``fakeram7_64x256`` of 33.25 x 46.8 um, two
 stay in R0 or MY and face their logic east or west.
 
 The plan's estimate of 12,000 um2 of cells gave a core near 226 x 151 um. The
-synthesis of run P2 (commit 0cc0eca, two lanes) gives 22,113 um2 of cells
-after the scan swap, so the core is (22,113 + 9,174) / 0.62 = 50,463 um2,
-which is 275.1 x 183.4 um at 3:2 (5,094 sites by 679 rows). The outline is
+synthesis of run P4 (commit f788b69, two lanes) gives 23,006 um2 of cells
+after the scan swap, so the core is (23,006 + 9,174) / 0.62 = 51,903 um2,
+which is 279.0 x 186.0 um at 3:2 (5,167 sites by 689 rows). The outline is
 derived again by ``make outline`` until RTL freeze and then fixed.
 
-The north edge of 275 um holds 856 stream pins in the bridge's order (vertex,
+The north edge of 279 um holds 856 stream pins in the bridge's order (vertex,
 record, bin-list, west to east, each bus with bit 0 westmost) on M5, each
 stream spread evenly over the stretch of the edge above its own logic, which
 averages 0.32 um a pin. The south edge holds the AHB-Lite, clock, reset and scan
