@@ -35,6 +35,13 @@ module tsu_bin_bank #(
   output logic         busy
 );
 
+  // local reset, a cycle behind core_rst
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= core_rst;
+  end
+
   localparam int DEPTH = 16;
   localparam int WINDOW = 6;
   localparam int SHORT = 24;
@@ -133,13 +140,13 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_command_gate (
     .clk     (clk),
-    .en      (core_rst | cnt_valid | count_valid | scan_start | scan_valid),
+    .en      (rst_local | cnt_valid | count_valid | scan_start | scan_valid),
     .test_en (test_en),
     .gclk    (command_clk)
   );
 
   always_ff @(posedge command_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       count_valid <= 1'b0;
       scan_valid  <= 1'b0;
     end else begin
@@ -245,14 +252,14 @@ module tsu_bin_bank #(
 
     tsu_clock_gate u_count_gate (
       .clk     (clk),
-      .en      (core_rst | count_inc | count_scan | count_clear | count_loop),
+      .en      (rst_local | count_inc | count_scan | count_clear | count_loop),
       .test_en (test_en),
       .gclk    (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
       for (int i = 0; i < 60; i++) begin
-        if (core_rst || count_clear) begin
+        if (rst_local || count_clear) begin
           entry[i] <= '0;
         end else if (count_scan) begin
           entry[i] <= entry[i + 4];
@@ -261,7 +268,7 @@ module tsu_bin_bank #(
         end
       end
       for (int i = 60; i < 64; i++) begin
-        if (core_rst || count_clear) begin
+        if (rst_local || count_clear) begin
           entry[i] <= '0;
         end else if (count_scan) begin
           entry[i] <= scan_out[i - 60];
@@ -282,7 +289,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_ctl_gate (
     .clk     (clk),
-    .en      (core_rst | scan_last | move_in | move_out | emit | loop_valid | rot_release | mem_release | rot_done |
+    .en      (rst_local | scan_last | move_in | move_out | emit | loop_valid | rot_release | mem_release | rot_done |
               mem_done),
     .test_en (test_en),
     .gclk    (ctl_clk)
@@ -299,7 +306,7 @@ module tsu_bin_bank #(
       total_nz[scan_parity] <= (scan_sum + group_sum[3]) != '0;
     end
 
-    if (core_rst) begin
+    if (rst_local) begin
       state          <= EMPTY;
       in_parity      <= 1'b0;
       run_parity     <= 1'b0;
@@ -433,7 +440,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_replay_gate (
     .clk     (clk),
-    .en      (core_rst | replay_take | replay_valid),
+    .en      (rst_local | replay_take | replay_valid),
     .test_en (test_en),
     .gclk    (replay_clk)
   );
@@ -443,7 +450,7 @@ module tsu_bin_bank #(
       replay_word  <= replay_parity ? replay_word1 : replay_word0;
       replay_index <= replay_parity ? replay_index1 : replay_index0;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       replay_valid <= 1'b0;
     end else begin
       replay_valid <= replay_take;
@@ -461,7 +468,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_queue_gate (
     .clk     (clk),
-    .en      (core_rst | push_low | push_high | pop),
+    .en      (rst_local | push_low | push_high | pop),
     .test_en (test_en),
     .gclk    (queue_clk)
   );
@@ -488,7 +495,7 @@ module tsu_bin_bank #(
   end
 
   always_ff @(posedge queue_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       queue_count <= '0;
       queue_free  <= 5'(DEPTH);
     end else begin
@@ -523,7 +530,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_work_gate (
     .clk     (clk),
-    .en      (core_rst | push_low | push_high | pushed_low | pushed_high | emit |
+    .en      (rst_local | push_low | push_high | pushed_low | pushed_high | emit |
               (queue_short != (queue_work < 10'(SHORT)))),
     .test_en (test_en),
     .gclk    (work_clk)
@@ -532,7 +539,7 @@ module tsu_bin_bank #(
   always_ff @(posedge work_clk) begin
     pushed_low_pairs  <= box_pairs(low_entry[11:0]);
     pushed_high_pairs <= box_pairs(high_entry[11:0]);
-    if (core_rst) begin
+    if (rst_local) begin
       pushed_low  <= 1'b0;
       pushed_high <= 1'b0;
       queue_work  <= '0;
@@ -586,7 +593,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_pipe_gate (
     .clk     (clk),
-    .en      (core_rst | emit | loop_valid | write_valid),
+    .en      (rst_local | emit | loop_valid | write_valid),
     .test_en (test_en),
     .gclk    (pipe_clk)
   );
@@ -602,7 +609,7 @@ module tsu_bin_bank #(
       write_prim   <= loop_prim;
       write_parity <= run_parity;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       started     <= 1'b0;
       loop_hot    <= '0;
       loop_valid  <= 1'b0;
@@ -662,7 +669,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_stream_gate (
     .clk     (clk),
-    .en      (core_rst | move_out | pend_valid | (read_left != '0) | read_flight),
+    .en      (rst_local | move_out | pend_valid | (read_left != '0) | read_flight),
     .test_en (test_en),
     .gclk    (stream_clk)
   );
@@ -679,7 +686,7 @@ module tsu_bin_bank #(
       read_word <= read_word + 7'd1;
     end
     flight_parity <= read_parity;
-    if (core_rst) begin
+    if (rst_local) begin
       pend_valid  <= 1'b0;
       read_left   <= '0;
       read_flight <= 1'b0;
@@ -710,13 +717,13 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_window_gate (
     .clk     (clk),
-    .en      (core_rst | read_flight | window_pop),
+    .en      (rst_local | read_flight | window_pop),
     .test_en (test_en),
     .gclk    (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       word_count <= '0;
     end else begin
       word_count <= word_base + 3'(read_flight);
@@ -742,7 +749,7 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_look_gate (
     .clk     (clk),
-    .en      (core_rst | look_valid | look_hit | move_out),
+    .en      (rst_local | look_valid | look_hit | move_out),
     .test_en (test_en),
     .gclk    (look_clk)
   );
@@ -754,12 +761,12 @@ module tsu_bin_bank #(
     if (look_hit) begin
       look_length <= rot[look_tile] - look_last;
     end
-    if (core_rst || move_out) begin
+    if (rst_local || move_out) begin
       look_last <= '0;
     end else if (look_hit) begin
       look_last <= rot[look_tile];
     end
-    if (core_rst) begin
+    if (rst_local) begin
       look_hit <= 1'b0;
     end else begin
       look_hit <= look_valid;
@@ -776,13 +783,13 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_busy_gate (
     .clk     (clk),
-    .en      (core_rst | busy | busy_now),
+    .en      (rst_local | busy | busy_now),
     .test_en (test_en),
     .gclk    (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       busy <= 1'b0;
     end else begin
       busy <= busy_now;

@@ -38,6 +38,13 @@ module tsu_bin_ctrl (
   input  logic         out_busy
 );
 
+  // local reset, a cycle behind core_rst
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= core_rst;
+  end
+
   localparam int ADMIT_DEPTH = 10;
   localparam int ADMIT_LIMIT = 6;
 
@@ -87,7 +94,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_in_gate (
     .clk     (clk),
-    .en      (core_rst | dec_valid | in_valid),
+    .en      (rst_local | dec_valid | in_valid),
     .test_en (test_en),
     .gclk    (in_clk)
   );
@@ -97,7 +104,7 @@ module tsu_bin_ctrl (
     in_close   <= dec_close || dec_marker;
     in_box     <= dec_box;
     in_pairs   <= dec_pairs;
-    if (core_rst) begin
+    if (rst_local) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= dec_valid;
@@ -142,7 +149,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_number_gate (
     .clk     (clk),
-    .en      (core_rst | in_valid | num_valid | (closes != '0)),
+    .en      (rst_local | in_valid | num_valid | (closes != '0)),
     .test_en (test_en),
     .gclk    (number_clk)
   );
@@ -152,7 +159,7 @@ module tsu_bin_ctrl (
       num_prim  <= number[7:0];
       num_start <= number == '0;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       open_count      <= '0;
       num_valid       <= 1'b0;
       count_survivors <= '0;
@@ -211,13 +218,13 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_queue_gate (
     .clk     (clk),
-    .en      (core_rst | push | pop | admit_stall),
+    .en      (rst_local | push | pop | admit_stall),
     .test_en (test_en),
     .gclk    (queue_clk)
   );
 
   always_ff @(posedge queue_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       queue_count <= '0;
       admit_stall <= 1'b0;
     end else begin
@@ -267,7 +274,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_admit_gate (
     .clk     (clk),
-    .en      (core_rst | head_valid | b_box | b_close | (parity_free != '0)),
+    .en      (rst_local | head_valid | b_box | b_close | (parity_free != '0)),
     .test_en (test_en),
     .gclk    (admit_clk)
   );
@@ -278,7 +285,7 @@ module tsu_bin_ctrl (
       b_number <= head.number;
       b_data   <= head.box;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       open         <= 1'b0;
       count_parity <= 1'b0;
       parity_busy  <= '0;
@@ -328,7 +335,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_even_gate (
     .clk     (clk),
-    .en      (core_rst | b_box | b_close),
+    .en      (rst_local | b_box | b_close),
     .test_en (test_en),
     .gclk    (even_clk)
   );
@@ -338,7 +345,7 @@ module tsu_bin_ctrl (
       even_box   <= b_data;
       even_index <= b_number[7:1];
     end
-    if (core_rst) begin
+    if (rst_local) begin
       even_pending <= 1'b0;
     end else if (b_box && !b_number[0] && !b_close) begin
       even_pending <= 1'b1;
@@ -368,7 +375,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_batch_gate (
     .clk     (clk),
-    .en      (core_rst | b_close | scan_busy | scan_begin | scan_start | (scan_done != '0) | (closed != ready) |
+    .en      (rst_local | b_close | scan_busy | scan_begin | scan_start | (scan_done != '0) | (closed != ready) |
               (parity_free != '0)),
     .test_en (test_en),
     .gclk    (batch_clk)
@@ -384,7 +391,7 @@ module tsu_bin_ctrl (
     if (scan_begin) begin
       scan_turn <= scan_order;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       closed     <= '0;
       ready      <= '0;
       scanned    <= '0;
@@ -492,7 +499,7 @@ module tsu_bin_ctrl (
 
     tsu_clock_gate u_map_gate (
       .clk     (clk),
-      .en      (core_rst | (b_box && (b_parity == 1'(p))) | reading[p]),
+      .en      (rst_local | (b_box && (b_parity == 1'(p))) | reading[p]),
       .test_en (test_en),
       .gclk    (map_clk)
     );
@@ -500,7 +507,7 @@ module tsu_bin_ctrl (
     always_ff @(posedge map_clk) begin
       for (int b = 0; b < 4; b++) begin
         for (int w = 0; w < 128; w++) begin
-          if (core_rst) begin
+          if (rst_local) begin
             map[b][w] <= 1'b0;
           end else if (b_box && (b_parity == 1'(p)) && (b_number[7:1] == 7'(w)) && touch_now[b]) begin
             map[b][w] <= 1'b1;
@@ -535,7 +542,7 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_replay_gate (
     .clk     (clk),
-    .en      (core_rst | (parity_busy != '0) | (take1 != '0) | (take2 != '0) | (reading != '0) | (read1 != '0)),
+    .en      (rst_local | (parity_busy != '0) | (take1 != '0) | (take2 != '0) | (reading != '0) | (read1 != '0)),
     .test_en (test_en),
     .gclk    (replay_clk)
   );
@@ -552,7 +559,7 @@ module tsu_bin_ctrl (
       select1[b] <= hit[1][b];
     end
     select2 <= select1;
-    if (core_rst) begin
+    if (rst_local) begin
       fetch_parity <= '0;
       room         <= '0;
       short        <= '0;
@@ -655,13 +662,13 @@ module tsu_bin_ctrl (
 
   tsu_clock_gate u_busy_gate (
     .clk     (clk),
-    .en      (core_rst | busy | busy_next),
+    .en      (rst_local | busy | busy_next),
     .test_en (test_en),
     .gclk    (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       busy <= 1'b0;
     end else begin
       busy <= busy_next;

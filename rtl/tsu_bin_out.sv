@@ -23,6 +23,13 @@ module tsu_bin_out (
   output logic         busy
 );
 
+  // local reset, a cycle behind core_rst
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= core_rst;
+  end
+
   localparam int FIFO_DEPTH = 4;
 
   typedef struct packed {
@@ -109,7 +116,7 @@ module tsu_bin_out (
 
   tsu_clock_gate u_walk_gate (
     .clk     (clk),
-    .en      (core_rst | walk_ok | w1_valid | w2_valid | w3_valid | rot_release | release_wait),
+    .en      (rst_local | walk_ok | w1_valid | w2_valid | w3_valid | rot_release | release_wait),
     .test_en (test_en),
     .gclk    (walk_clk)
   );
@@ -127,7 +134,7 @@ module tsu_bin_out (
       w3_tile <= w2_tile;
       w3_last <= w2_last;
     end
-    if (core_rst) begin
+    if (rst_local) begin
       picked       <= 1'b0;
       rot_release  <= 1'b0;
       release_wait <= 1'b0;
@@ -194,13 +201,13 @@ module tsu_bin_out (
 
   tsu_clock_gate u_fifo_gate (
     .clk     (clk),
-    .en      (core_rst | push_w3 | take_fifo),
+    .en      (rst_local | push_w3 | take_fifo),
     .test_en (test_en),
     .gclk    (fifo_clk)
   );
 
   always_ff @(posedge fifo_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       fifo_count <= '0;
     end else begin
       fifo_count <= fifo_base + 3'(push_w3);
@@ -283,7 +290,7 @@ module tsu_bin_out (
 
   tsu_clock_gate u_cur_gate (
     .clk     (clk),
-    .en      (core_rst | fire | take_fifo | take_w3 | flush),
+    .en      (rst_local | fire | take_fifo | take_w3 | flush),
     .test_en (test_en),
     .gclk    (cur_clk)
   );
@@ -297,7 +304,7 @@ module tsu_bin_out (
     cur_two  <= span_next > 5'd8;
     cur_pop  <= span_next >= 5'd8;
     cur_end  <= rem_next <= 9'd8;
-    if (core_rst) begin
+    if (rst_local) begin
       cur_valid <= 1'b0;
       flush     <= 1'b0;
       for (int b = 0; b < 4; b++) begin
@@ -322,13 +329,13 @@ module tsu_bin_out (
 
   tsu_clock_gate u_window_gate (
     .clk     (clk),
-    .en      (core_rst | (window_push != '0) | (pop_now != '0) | (window_pop != '0)),
+    .en      (rst_local | (window_push != '0) | (pop_now != '0) | (window_pop != '0)),
     .test_en (test_en),
     .gclk    (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       window_pop <= '0;
       for (int b = 0; b < 4; b++) begin
         stock[b] <= '0;
@@ -374,7 +381,7 @@ module tsu_bin_out (
 
   tsu_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (core_rst | skid_load),
+    .en      (rst_local | skid_load),
     .test_en (test_en),
     .gclk    (skid_clk)
   );
@@ -396,7 +403,7 @@ module tsu_bin_out (
     skid_keep <= keep;
     skid_user <= cur_tile;
     skid_last <= cur_last && tile_done;
-    if (core_rst) begin
+    if (rst_local) begin
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= !skid_valid;
@@ -407,7 +414,7 @@ module tsu_bin_out (
   assign m_bin_tkeep  = out_keep;
   assign m_bin_tuser  = out_user;
   assign m_bin_tlast  = out_last;
-  assign m_bin_tvalid = out_valid && !core_rst;
+  assign m_bin_tvalid = out_valid;
 
   // busy leaves through a register
   logic busy_now;
@@ -418,13 +425,13 @@ module tsu_bin_out (
 
   tsu_clock_gate u_busy_gate (
     .clk     (clk),
-    .en      (core_rst | busy | busy_now),
+    .en      (rst_local | busy | busy_now),
     .test_en (test_en),
     .gclk    (busy_clk)
   );
 
   always_ff @(posedge busy_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       busy <= 1'b0;
     end else begin
       busy <= busy_now;

@@ -270,31 +270,35 @@ module tsu_rec_fifo (
     spare_data <= landed;
   end
 
-  logic         skid_clk;
+  // the skid and port registers take one clock gate for each 64-bit group, placed beside its group, so that
+  // each gate sits late in the clock tree; m_rec_tready reaches these enables from the port
   logic [511:0] skid_data;
 
-  tsu_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .test_en (test_en),
-    .gclk    (skid_clk)
-  );
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    logic skid_clk;
+    logic out_clk;
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= slice_data;
-  end
+    tsu_clock_gate u_skid_gate (
+      .clk     (clk),
+      .en      (skid_load),
+      .test_en (test_en),
+      .gclk    (skid_clk)
+    );
 
-  logic out_clk;
+    always_ff @(posedge skid_clk) begin
+      skid_data[64 * g +: 64] <= slice_data[64 * g +: 64];
+    end
 
-  tsu_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
+    tsu_clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (out_load),
+      .test_en (test_en),
+      .gclk    (out_clk)
+    );
 
-  always_ff @(posedge out_clk) begin
-    m_rec_tdata <= skid_valid ? skid_data : slice_data;
+    always_ff @(posedge out_clk) begin
+      m_rec_tdata[64 * g +: 64] <= skid_valid ? skid_data[64 * g +: 64] : slice_data[64 * g +: 64];
+    end
   end
 
   assign m_rec_tvalid = out_valid;

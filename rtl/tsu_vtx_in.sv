@@ -135,24 +135,39 @@ module tsu_vtx_in #(
     end
   end
 
-  // input slots, loaded straight from the port
+  // input slots, loaded straight from the port; each 64-bit group of a slot has its own clock gate beside it,
+  // so that the gates sit late in the clock tree, because s_vtx_tvalid reaches their enables from the port
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic slot_en;
-    logic slot_clk;
+    logic  slot_en;
+    slot_t entry;
 
     assign slot_en = accept & (slot_write == 1'(s));
 
-    tsu_clock_gate u_slot_gate (
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic slot_clk;
+
+      tsu_clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (slot_en),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        entry.beat[64 * g +: 64] <= s_vtx_tdata[64 * g +: 64];
+      end
+    end
+
+    logic side_clk;
+
+    tsu_clock_gate u_side_gate (
       .clk     (clk),
       .en      (slot_en),
       .test_en (test_en),
-      .gclk    (slot_clk)
+      .gclk    (side_clk)
     );
 
-    slot_t entry;
-
-    always_ff @(posedge slot_clk) begin
-      entry.beat <= s_vtx_tdata;
+    always_ff @(posedge side_clk) begin
       entry.last <= s_vtx_tlast;
       entry.cfg  <= cfg;
     end
