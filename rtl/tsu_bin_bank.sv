@@ -515,38 +515,38 @@ module tsu_bin_bank #(
 
   // pairs waiting in the queue, counted a cycle after the push; the controller serves a bank only while it
   // is short of work
-  logic        pushed_low;
-  logic        pushed_high;
-  logic [6:0]  pushed_low_pairs;
-  logic [6:0]  pushed_high_pairs;
+  // the pairs of the boxes pushed are summed in the cycle of the push, and emit, which comes late, picks
+  // between the two sums
+  logic        pushed;
   logic [7:0]  arriving;
   logic [9:0]  queue_work;
+  logic [9:0]  work_keep;
+  logic [9:0]  work_emit;
   logic [9:0]  work_next;
 
-  assign arriving  = (pushed_low ? 8'(pushed_low_pairs) : 8'd0) + (pushed_high ? 8'(pushed_high_pairs) : 8'd0);
-  assign work_next = queue_work + 10'(arriving) - 10'(emit);
+  assign work_keep = queue_work + 10'(arriving);
+  assign work_emit = queue_work + 10'(arriving) - 10'd1;
+  assign work_next = emit ? work_emit : work_keep;
 
   logic work_clk;
 
   tsu_clock_gate u_work_gate (
     .clk     (clk),
-    .en      (rst_local | push_low | push_high | pushed_low | pushed_high | emit |
+    .en      (rst_local | push_low | push_high | pushed | emit |
               (queue_short != (queue_work < 10'(SHORT)))),
     .test_en (test_en),
     .gclk    (work_clk)
   );
 
   always_ff @(posedge work_clk) begin
-    pushed_low_pairs  <= box_pairs(low_entry[11:0]);
-    pushed_high_pairs <= box_pairs(high_entry[11:0]);
+    arriving <= (push_low ? 8'(box_pairs(low_entry[11:0])) : 8'd0) +
+                (push_high ? 8'(box_pairs(high_entry[11:0])) : 8'd0);
     if (rst_local) begin
-      pushed_low  <= 1'b0;
-      pushed_high <= 1'b0;
+      pushed      <= 1'b0;
       queue_work  <= '0;
       queue_short <= 1'b1;
     end else begin
-      pushed_low  <= push_low;
-      pushed_high <= push_high;
+      pushed      <= push_low | push_high;
       queue_work  <= work_next;
       queue_short <= queue_work < 10'(SHORT);
     end

@@ -457,6 +457,8 @@ module tsu_bin_ctrl (
   logic [3:0]   select1;
   logic [3:0]   select2;
   logic [1:0]   arriving [4];
+  logic [4:0]   need [4];
+  logic [2:0]   room_with [4];
   logic [1:0]   landing [4];
   logic [3:0]   short;
   logic [3:0]   hit [2];
@@ -537,6 +539,16 @@ module tsu_bin_ctrl (
     end
   end
 
+  // the boxes arriving from the word register come last, so the room test is formed for 0, 1 and 2 of them
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      need[b] = 5'd4 + 5'd2 * 5'(asked[0][b] || asked[1][b]) + 5'd2 * 5'(take1[b]) + 5'(landing[b]);
+      for (int n = 0; n < 3; n++) begin
+        room_with[b][n] = queue_free[5 * b +: 5] >= need[b] + 5'(n);
+      end
+    end
+  end
+
   // replay pointers and read pipeline
   logic replay_clk;
 
@@ -583,8 +595,7 @@ module tsu_bin_ctrl (
         if (active[b] && map_empty[fetch_parity[b]][b]) begin
           fetch_parity[b] <= !fetch_parity[b];
         end
-        room[b]    <= queue_free[5 * b +: 5] >= 5'd4 + 5'd2 * 5'(asked[0][b] || asked[1][b]) +
-                      5'd2 * 5'(take1[b]) + 5'(arriving[b]) + 5'(landing[b]);
+        room[b]    <= room_with[b][arriving[b]];
         landing[b] <= arriving[b];
         take1[b] <= hit[0][b] || hit[1][b];
       end

@@ -45,10 +45,14 @@ module tsu_rec_fifo (
   assign slice_ready = !skid_valid;
   assign push        = (spare_valid | landing) & slice_ready;
 
-  // read issue: the spare and the landing record share one place unless the slice takes one
+  // read issue: the spare and the landing record share one place unless the slice takes one. Whether a
+  // record is readable and whether that place is free are kept in registers of their own, because the read
+  // selects the memories' addresses
   logic read;
+  logic any_readable;
+  logic place_free;
 
-  assign read = (readable != 8'd0) & (!(spare_valid | landing) | slice_ready);
+  assign read = any_readable & place_free;
 
   // bank access, the read wins and a colliding write waits in the hold register.
   // A held write never meets the next read, which is in the other bank.
@@ -97,6 +101,16 @@ module tsu_rec_fifo (
   end
 
   assign readable_next = read ? readable_read : readable_idle;
+
+  logic spare_next;
+  logic skid_next;
+  logic readable_any_next;
+  logic place_free_next;
+
+  assign spare_next        = (spare_valid | landing) & !push | spare_valid & landing;
+  assign skid_next         = skid_valid & !m_rec_tready | skid_load;
+  assign readable_any_next = read ? (readable_read != 8'd0) : (readable_idle != 8'd0);
+  assign place_free_next   = !(spare_next | read) | !skid_next;
 
   logic [7:0] level_less;
   logic [7:0] level_more;
@@ -150,7 +164,7 @@ module tsu_rec_fifo (
     .gclk    (control_clk)
   );
 
-  // output slice, the only logic that m_rec_tready drives
+  // output slice, the only logic that m_rec_tready drives besides the free place for the next read
   logic out_load;
   logic skid_load;
 
@@ -164,33 +178,45 @@ module tsu_rec_fifo (
       skid_valid <= 1'b0;
     end else begin
       out_valid  <= out_valid & !m_rec_tready | skid_valid | push;
-      skid_valid <= skid_valid & !m_rec_tready | skid_load;
+      skid_valid <= skid_next;
     end
   end
 
   always_ff @(posedge control_clk) begin
     if (rst_local) begin
-      write_entry <= '0;
-      read_entry  <= '0;
-      level       <= '0;
-      readable    <= '0;
-      hold_valid  <= 1'b0;
-      landing     <= 1'b0;
-      spare_valid <= 1'b0;
-      fifo_stall  <= 1'b0;
+      write_entry  <= '0;
+      read_entry   <= '0;
+      level        <= '0;
+      readable     <= '0;
+      any_readable <= 1'b0;
+      hold_valid   <= 1'b0;
+      landing      <= 1'b0;
+      spare_valid  <= 1'b0;
+      place_free   <= 1'b1;
+      fifo_stall   <= 1'b0;
     end else begin
-      level       <= level_next;
-      readable    <= readable_next;
-      hold_valid  <= wr_valid & collide;
-      landing     <= read;
-      spare_valid <= (spare_valid | landing) & !push | spare_valid & landing;
-      fifo_stall  <= stall_next;
+      level        <= level_next;
+      readable     <= readable_next;
+      any_readable <= readable_any_next;
+      hold_valid   <= wr_valid & collide;
+      landing      <= read;
+      spare_valid  <= spare_next;
+      place_free   <= core_rst | place_free_next;
+      fifo_stall   <= stall_next;
       if (wr_valid) begin
         write_entry <= write_entry + 7'd1;
       end
       if (read) begin
         read_entry <= read_entry + 7'd1;
       end
+    end
+  end
+
+  // the two registers behind the read follow the state they stand for
+  always_ff @(posedge clk) begin
+    if (!core_rst && !rst_local) begin
+      assert (any_readable == (readable != 8'd0));
+      assert (place_free == (!(spare_valid | landing) | slice_ready));
     end
   end
 
