@@ -34,6 +34,9 @@ KIT_CELL_MODELS = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 # $(call simulate,file list,top,seed,plusargs)
 simulate = $(SIMULATOR) sim -f $(1) $(addprefix -v ,$(KIT_CELL_MODELS)) --top $(2) --seed $(3) --threads $(THREADS) $(4)
+# gate-level simulation of a netlist with the kit's cell models, timing paths and checks off
+# $(call simulate_netlist,file list,top,seed,plusargs)
+simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify $(4)
 
 # equivalence of the last netlist with the rtl, scan outputs taken off both sides
 EQUIVALENCE = eqcheck
