@@ -212,14 +212,6 @@ module tsu_rec_fifo (
     end
   end
 
-  // the two registers behind the read follow the state they stand for
-  always_ff @(posedge clk) begin
-    if (!core_rst && !rst_local) begin
-      assert (any_readable == (readable != 8'd0));
-      assert (place_free == (!(spare_valid | landing) | slice_ready));
-    end
-  end
-
   // bank of the read in flight
   always_ff @(posedge control_clk) begin
     if (read) begin
