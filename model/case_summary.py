@@ -58,7 +58,7 @@ def check(name):
 
 def main():
     names = sys.argv[1:] or sorted(entry for entry in os.listdir(CASES)
-                                   if os.path.isdir(os.path.join(CASES, entry)))
+                                   if os.path.isfile(os.path.join(CASES, entry, "meta.hex")))
     if not names:
         print("no cases found")
         return 1

@@ -214,29 +214,35 @@ def tie_triangle(rng):
     return vertices[rotation:] + vertices[:rotation]
 
 
+def rounding_triangle(target):
+    """Right triangle whose dz/dx lies in the upper half between target and target + 1, so that it rounds up."""
+    leg_y = 1024
+    for leg_x in range(300, 4000):
+        mantissa, exponent = reciprocal(leg_x * leg_y)
+        shift = 5 + exponent
+        z1 = ((2 * target + 1) << shift) // (2 * leg_y * mantissa)
+        for z in (z1, z1 + 1):
+            if not 0 < z <= Z_MAX:
+                continue
+            product = z * leg_y * mantissa
+            if product >> shift == target and 2 * (product % (1 << shift)) >= 1 << shift:
+                return [(1600, 1600, 0), (1600 + leg_x, 1600, z), (1600, 1600 + leg_y, 0)]
+    raise AssertionError(f"no triangle rounds up from {target}")
+
+
 def top_rounding_triangles():
     # gradients that round up to 2^27 - 2^m, one below the saturation carry for each bit m
+    return [rounding_triangle((1 << 27) - 1 - (1 << bit)) for bit in range(27)]
+
+
+def saturation_carry_triangles():
+    # 2^27 - 1 rounding up carries into the sign bit and must saturate. Each target goes through dz/dx and,
+    # transposed, dz/dy, and every triangle comes twice in a row so that both lanes round it.
     found = []
-    for bit in range(27):
-        target = (1 << 27) - 1 - (1 << bit)
-        for leg_x in range(300, 4000):
-            leg_y = 1024
-            area = leg_x * leg_y
-            mantissa, exponent = reciprocal(area)
-            shift = 5 + exponent
-            z1 = ((2 * target + 1) << shift) // (2 * leg_y * mantissa)
-            candidates = [z for z in (z1, z1 + 1) if 0 < z <= Z_MAX]
-            hit = None
-            for z in candidates:
-                product = z * leg_y * mantissa
-                if product >> shift == target and 2 * (product % (1 << shift)) >= 1 << shift:
-                    hit = z
-                    break
-            if hit is not None:
-                found.append([(1600, 1600, 0), (1600 + leg_x, 1600, hit), (1600, 1600 + leg_y, 0)])
-                break
-        else:
-            raise AssertionError(f"no triangle rounds up to 2^27 - 2^{bit}")
+    for target in [(1 << 27) - 1] + [(1 << 27) - 1 - (1 << bit) for bit in range(27)]:
+        vertices = rounding_triangle(target)
+        transposed = orient([(y, x, z) for x, y, z in vertices], 1)
+        found += [vertices, vertices, transposed, transposed]
     return found
 
 
@@ -518,6 +524,17 @@ def limits(rng):
     stream.beat(full_screen(rng), last=True)
     stream.beat(tile(15, 15))
     stream.flush()
+
+    # each other bank alone at exactly 1,024, then a survivor that has no pair in that bank
+    for bank in (0, 1, 3):
+        others = [column for column in range(8) if column % 4 != bank]
+        for index in range(64):
+            stream.beat(boxed(rng, (bank + 4 * rng.randrange(4),) * 2 + (0, 15)))
+            if index % 3 == 0:
+                stream.beat(tile(rng.choice(others), rng.randrange(16)))
+        for _ in range(3):
+            stream.beat(tile(rng.choice(others), rng.randrange(16)))
+        stream.flush()
     return stream.finish()
 
 
@@ -613,6 +630,8 @@ def random_run(rng):
             stream.beat(maker(rng), last=rng.random() < 1 / 100)
         if rng.random() < 0.7:
             stream.flush()
+    for vertices in saturation_carry_triangles():
+        stream.beat(vertices)
     return stream.finish()
 
 
@@ -633,8 +652,8 @@ RUNS = {
 # coverage of each run
 
 def gradient_facts(segments):
-    facts = {"tie": 0, "tie negative": 0, "saturated high": 0, "saturated low": 0, "mantissa rounds to 2^18": 0,
-             "negative coordinate": 0, "negative area": 0}
+    facts = {"tie": 0, "tie negative": 0, "saturated high": 0, "saturated low": 0, "rounds up to 2^27": 0,
+             "mantissa rounds to 2^18": 0, "negative coordinate": 0, "negative area": 0}
     for segment in segments:
         for _, word in segment.beats:
             vertices, _ = unpack_beat(word)
@@ -653,6 +672,7 @@ def gradient_facts(segments):
                     facts["tie negative"] += product < 0
                 value = round_half_even(product, 1 << shift)
                 facts["saturated high"] += value >= 1 << 27
+                facts["rounds up to 2^27"] += value == 1 << 27
                 facts["saturated low"] += value < -(1 << 27)
     return facts
 
@@ -670,6 +690,9 @@ def check_run(name, segments, result):
     if name == "limits":
         assert {"bank", "count", "overflow", "tlast", "reject tlast", "flush"} <= reasons, reasons
         assert any(BANK_PAIRS in batch.pairs and len(batch.boxes) == 256 for batch in result.batches)
+        alone = {batch.pairs.index(BANK_PAIRS) for batch in result.batches
+                 if batch.reason == "bank" and batch.pairs.count(BANK_PAIRS) == 1}
+        assert alone == {0, 1, 2, 3}, alone
     if name == "reject":
         assert all(result.rejects.values()), result.rejects
     if name == "config":

@@ -469,9 +469,12 @@ module tsu_tb;
         valid_at_reset++;
       end
       if (core_low_edges >= 3) begin
-        judge = 1'b1;
         core_reset_seen = 1'b1;
         ready_since_release = 1'b0;
+      end
+      // the port flops clear at the third edge, so from a random start the streams are judged from the fourth
+      if (core_low_edges >= 4) begin
+        judge = 1'b1;
       end
     end else begin
       core_low_edges = 0;
@@ -939,6 +942,25 @@ module tsu_tb;
     repeat (cycles) ahb_next_slot();
     hresetn = 1'b1;
     shadow_defaults();
+  endtask
+
+  // the status copies are cleared by a fabric reset and refilled only after a request has passed the
+  // two-flop synchronizer, so reads whose address phases are the two cycles after hresetn rises see zero
+  task automatic status_cleared_by_fabric_reset(string where);
+    logic [31:0] triangles;
+    logic [31:0] survivors;
+    bit error;
+    ahb_sync();
+    ahb_address(1'b0, ADDR_TRIANGLES, 3'd2);
+    ahb_next_slot();
+    ahb_address(1'b0, ADDR_SURVIVORS, 3'd2);
+    ahb_response(triangles, error);
+    ahb_idle();
+    ahb_response(survivors, error);
+    if (triangles !== 32'h0 || survivors !== 32'h0) begin
+      fail($sformatf("%s: TRIANGLES and SURVIVORS read %h and %h in the first two cycles after hresetn rose, expected zero",
+                     where, triangles, survivors));
+    end
   endtask
 
   // a pass streams the case from first_beat; it stops once beat stop_beat is accepted (stop_beat < 0: never)
@@ -1624,6 +1646,7 @@ module tsu_tb;
     run_pass(0, stop, stopped);
     clk_cycles(random_range(0, 20));
     fabric_reset(random_range(2, 5));
+    status_cleared_by_fabric_reset("fabric reset in mid-traffic");
     write_segment_registers(segment_of(stop), 1'b1);
     wait_config_landed();
     ahb_expect(ADDR_CULL, shadow_cull, "CULL written after a fabric reset");
@@ -1698,6 +1721,7 @@ module tsu_tb;
       ahb_write(ADDR_SCISSOR_X, segment_mem[0][63:32]);
       repeat (delay) ahb_next_slot();
       fabric_reset(2);
+      status_cleared_by_fabric_reset($sformatf("minimum fabric reset %0d hclk cycles into a transfer", delay));
       write_segment_registers(0, 1'b1);
       wait_config_landed();
       begin_pass(0);
