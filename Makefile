@@ -102,13 +102,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOW_SETTINGS = flow/config.mk flow/cells.mk flow/outline.mk flow/scripts/layers.tcl flow/scripts/export.tcl \
   tools/tools.mk $(SDC_FILES)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,plan.tcl io_pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
+ROUTE_SCRIPTS =
 
 .PHONY: floorplan place cts route final
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 
-$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS))
+# the memories' views under names of their own for the fast corner
+MACRO_LIB_COPIES = $(foreach memory,$(KIT_MEMORIES),$(BUILD)/libs/$(memory)_fast.lib)
+$(BUILD)/libs/%_fast.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '1s/^library *( *$*) *{/library ($*_fast) {/' $< > $@
+	head -1 $@ | grep -q '^library ($*_fast) {'
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(MACRO_LIB_COPIES) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS) $(MACRO_LIB_COPIES))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	rm -rf $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -117,40 +126,85 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 	touch $@
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
-	$(call stamp,$(STAMPS)/floorplan.sha $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS))
+	$(call stamp,$(STAMPS)/floorplan.sha $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(ORFS) do-place
 	ODB=$(RESULTS)/3_place.odb DEF=$(FLOW_DIR)/export/placed.def NETLIST=$(FLOW_DIR)/export/placed.v \
 	  $(PNR_RUN) flow/scripts/export.tcl
+	cp $(RESULTS)/3_scan_chains.txt $(FLOW_DIR)/export/scan_chains.txt
 	touch $@
 
-cts route final:
-	@echo "$@: not in the flow yet"; exit 1
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
+	$(call stamp,$(STAMPS)/place.sha $(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/scripts/post_cts.tcl)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(STAMPS)/cts.sha $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(ROUTE_SCRIPTS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) clean_route clean_finish
+	$(ORFS) do-route
+	ODB=$(RESULTS)/5_route.odb NETLIST=$(FLOW_DIR)/export/routed.v $(PNR_RUN) flow/scripts/export.tcl
+	touch $@
+
+$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
+	$(call stamp,$(STAMPS)/route.sha $(RESULTS)/5_route.odb $(FLOW_SETTINGS))
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds
+	ODB=$(RESULTS)/6_final.odb DEF=$(FLOW_DIR)/export/final.def NETLIST=$(FLOW_DIR)/export/final.v \
+	  $(PNR_RUN) flow/scripts/export.tcl
+	cp $(RESULTS)/6_final.gds $(FLOW_DIR)/export/final.gds
+	touch $@
+
+# hand-off views of the final layout: LEF, netlist, SDC, and Liberty and SPEF at each corner in its own session
+VIEWS_DIR = $(FLOW_DIR)/export/views
+.PHONY: views
+views: $(STAMPS)/final.done
+	for corner in slow fast; do \
+	  libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	  CORNER_NAME=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
+	    RCX_RULES=$(RCX_RULES) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PNR_RUN) flow/scripts/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/export/final.gds $(VIEWS_DIR)/tsu.gds
+	ls -l $(VIEWS_DIR)
 
 # pictures
 .PHONY: picture
 picture: doc/layout.png
-doc/layout.png: $(STAMPS)/place.done flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS='$(KIT_LEFS)' DEF=$(FLOW_DIR)/export/placed.def IMAGE=$@ \
+doc/layout.png: $(STAMPS)/final.done flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(KIT_LEFS)' DEF=$(FLOW_DIR)/export/final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
-# equivalence of the placed netlist with the rtl
+# equivalence of the routed netlist with the rtl
 EQUIV_DIR = $(BUILD)/equivalence
 .PHONY: equivalence
-equivalence: $(STAMPS)/place.done
+equivalence: $(STAMPS)/route.done
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(TOP),$(EQUIV_DIR)/in/ref.v,$(RTL_FILES),$(TOP_PARAMETERS))
-	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/net.v DROP_PORTS=scan_out \
+	ODB=$(RESULTS)/5_route.odb NETLIST=$(EQUIV_DIR)/in/net.v DROP_PORTS=scan_out \
 	  $(PNR_RUN) flow/scripts/export.tcl
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 	$(call equivalence_job,$(EQUIV_DIR)/job.yaml,$(TOP),in/ref.v,in/net.v,in/stages)
 	$(call equivalence,$$(realpath $(EQUIV_DIR)),job.yaml)
 
 # slack of each bank's scatter loop and write-address select at the slow corner
-SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
 .PHONY: loop-timing
 loop-timing: $(STAMPS)/place.done
 	LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
@@ -165,6 +219,114 @@ placed-gate-fails: $(STAMPS)/place.done
 	! SPOIL=1 ODB=$(RESULTS)/3_place.odb $(PNR_RUN) flow/scripts/placed_gate.tcl > $(BUILD)/placed_gate_spoiled.log 2>&1
 	grep -q '^illegal macro: .* overlaps' $(BUILD)/placed_gate_spoiled.log
 	grep -q '^supply pins off their net: [1-9]' $(BUILD)/placed_gate_spoiled.log
+
+# skew, insertion delay and port register arrival after the clock tree, and the same report on a spoiled copy
+CLOCK_TARGETS = SKEW_MAX_PS=30 LATENCY_MAX_PS=350 PORT_SPREAD_PS=30
+.PHONY: clock-report clock-report-fails
+clock-report: $(STAMPS)/cts.done
+	$(CLOCK_TARGETS) LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/4_cts.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/scripts/clock_report.tcl | tee $(BUILD)/clock_report.log
+
+clock-report-fails: $(STAMPS)/cts.done
+	! SPOIL=1 $(CLOCK_TARGETS) LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/4_cts.odb SDC=$(FUNC_SDC) \
+	  LAYER_RC=flow/scripts/layers.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_spoiled.log 2>&1
+	grep -q '^FAIL clk: skew' $(BUILD)/clock_report_spoiled.log
+	grep -q '^clock_report: FAIL' $(BUILD)/clock_report_spoiled.log
+
+# setup and hold of the routed design at each corner, one corner a session, and the gate on router
+# violations and negative slack that signoff/pending does not list
+RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+.PHONY: routed-timing routed-gate routed-gate-fails
+routed-timing: $(STAMPS)/route.done
+	for corner in slow fast; do \
+	  libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	  CORNER_NAME=$$corner LIBS="$$libs" ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
+	    RCX_RULES=$(RCX_RULES) SPEF=$(BUILD)/routed_$$corner.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PNR_RUN) flow/scripts/routed_timing.tcl \
+	    > $(BUILD)/routed_timing_$$corner.log 2>&1 || exit 1; \
+	  grep -A10 '^timing' $(BUILD)/routed_timing_$$corner.log; \
+	done
+
+routed-gate: routed-timing
+	PENDING=signoff/pending DRC_REPORT=$(FLOW_DIR)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
+	  TIMING_LOGS='$(BUILD)/routed_timing_slow.log $(BUILD)/routed_timing_fast.log' python3 scripts/routed_gate.py
+
+# the gate on a made-up router report and timing log with misses, against an empty list of open items
+routed-gate-fails:
+	@mkdir -p $(BUILD)/routed_wrong
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1, 1) - (2, 2) on Layer M2\n' \
+	  > $(BUILD)/routed_wrong/drc.rpt
+	printf 'timing %s %s: worst %s ps, total %s ps, %s endpoints\n' slow setup -12.5 -30.0 3 slow hold 4.0 0.0 0 \
+	  fast setup 10.0 0.0 0 fast hold -2.0 -2.0 1 > $(BUILD)/routed_wrong/timing.log
+	! PENDING=/dev/null DRC_REPORT=$(BUILD)/routed_wrong/drc.rpt TIMING_LOGS=$(BUILD)/routed_wrong/timing.log \
+	  python3 scripts/routed_gate.py > $(BUILD)/routed_wrong/gate.log 2>&1
+	cat $(BUILD)/routed_wrong/gate.log
+	grep -q '^FAIL 1 router DRC violations' $(BUILD)/routed_wrong/gate.log
+	grep -q '^FAIL setup misses at the slow corner' $(BUILD)/routed_wrong/gate.log
+	grep -q '^FAIL hold misses at the fast corner' $(BUILD)/routed_wrong/gate.log
+
+# scan shift through all 17 chains of the placed netlist, and the same on a copy with one scan input moved
+SCAN_DIR = $(BUILD)/scan-shift
+SCAN_CHAIN_FILE = $(FLOW_DIR)/export/scan_chains.txt
+.PHONY: scan-shift scan-shift-fails check-floorplan-scan-fails
+scan-shift: $(STAMPS)/place.done
+	python3 tests/scan/shift_inputs.py --netlist $(FLOW_DIR)/export/placed.v --chains $(SCAN_CHAIN_FILE) \
+	  --out $(SCAN_DIR)/placed
+	$(call simulate_netlist,$(SCAN_DIR)/placed/files.f,scan_tb,$(SEED),$$(cat $(SCAN_DIR)/placed/plusargs)) \
+	  > $(SCAN_DIR)/placed/shift.log 2>&1 || { tail -20 $(SCAN_DIR)/placed/shift.log; exit 1; }
+	tail -2 $(SCAN_DIR)/placed/shift.log
+	tail -1 $(SCAN_DIR)/placed/shift.log | grep -q '^SCAN PASS'
+
+# a chain with one scan input moved must fail on that chain alone
+scan-shift-fails: $(STAMPS)/place.done
+	mkdir -p $(SCAN_DIR)/spoiled
+	python3 tests/scan/spoil.py netlist $(FLOW_DIR)/export/placed.v $(SCAN_DIR)/spoiled/placed.v --chains $(SCAN_CHAIN_FILE)
+	python3 tests/scan/shift_inputs.py --netlist $(SCAN_DIR)/spoiled/placed.v --chains $(SCAN_CHAIN_FILE) \
+	  --out $(SCAN_DIR)/spoiled
+	! $(call simulate_netlist,$(SCAN_DIR)/spoiled/files.f,scan_tb,$(SEED),$$(cat $(SCAN_DIR)/spoiled/plusargs)) \
+	  > $(SCAN_DIR)/spoiled/shift.log 2>&1
+	tail -4 $(SCAN_DIR)/spoiled/shift.log
+	grep -q '^scan_tb: chain 5 bit' $(SCAN_DIR)/spoiled/shift.log
+	! grep -q '^scan_tb: chain \([0-46-9]\|1[0-6]\) bit' $(SCAN_DIR)/spoiled/shift.log
+	tail -1 $(SCAN_DIR)/spoiled/shift.log | grep -q '^SCAN FAIL'
+
+# the chain checks of the floorplan check on a spoiled copy of the placed DEF
+check-floorplan-scan-fails: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/check_floorplan_scan
+	python3 tests/scan/spoil.py def $(FLOW_DIR)/export/placed.def $(BUILD)/check_floorplan_scan/placed.def \
+	  --chains $(SCAN_CHAIN_FILE)
+	! FLOORPLAN_DEF=$(FLOW_DIR)/export/floorplan.def PLACED_DEF=$(BUILD)/check_floorplan_scan/placed.def \
+	  python3 scripts/check_floorplan.py > $(BUILD)/check_floorplan_scan.log 2>&1
+	cat $(BUILD)/check_floorplan_scan.log
+	grep -q '^FAIL scan: chain 15 is clocked by \[.clk., .hclk.\]' $(BUILD)/check_floorplan_scan.log
+	grep -q '^FAIL scan: chain 16 starts on .*, a synchronizer.s first stage' $(BUILD)/check_floorplan_scan.log
+	grep -q '^FAIL scan: clk chains of [0-9]* to [0-9]* flops' $(BUILD)/check_floorplan_scan.log
+	grep -q '^FAIL scan: 1 of [0-9]* scan flops on no chain' $(BUILD)/check_floorplan_scan.log
+	grep -q '^check_floorplan: FAIL' $(BUILD)/check_floorplan_scan.log
+
+# the SLVT share of the check on a copy of the placed DEF with every cell made SLVT
+.PHONY: check-floorplan-slvt-fails
+check-floorplan-slvt-fails: $(STAMPS)/place.done
+	mkdir -p $(BUILD)/check_floorplan_slvt
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $(FLOW_DIR)/export/placed.def \
+	  > $(BUILD)/check_floorplan_slvt/placed.def
+	! FLOORPLAN_DEF=$(FLOW_DIR)/export/floorplan.def PLACED_DEF=$(BUILD)/check_floorplan_slvt/placed.def \
+	  python3 scripts/check_floorplan.py > $(BUILD)/check_floorplan_slvt.log 2>&1
+	grep '^FAIL slvt' $(BUILD)/check_floorplan_slvt.log
+	grep -q '^check_floorplan: FAIL' $(BUILD)/check_floorplan_slvt.log
+
+# four-state reset of the routed netlist from an unknown start, and the same check on bad inputs
+RESET_X_DIR = $(BUILD)/reset_x
+RESET_X_NETLIST = $(FLOW_DIR)/export/routed.v
+.PHONY: reset-x reset-x-fails
+reset-x: $(STAMPS)/route.done
+	python3 tests/reset_x/run.py --seed $(SEED) --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR) -- \
+	  $(call simulate_netlist,{files},{top},$(SEED))
+
+reset-x-fails: $(STAMPS)/route.done
+	python3 tests/reset_x/run.py --fails --seed $(SEED) --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR)-fails -- \
+	  $(call simulate_netlist,{files},{top},$(SEED))
 
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan check-floorplan-fails
@@ -183,6 +345,17 @@ check-floorplan-fails:
 	grep -q '^FAIL keep-outs' $(BUILD)/check_floorplan_wrong.log
 	grep -q '^check_floorplan: FAIL' $(BUILD)/check_floorplan_wrong.log
 
+# the whole sign-off: the layout to GDS and its views, the sign-off command in both modes, and the
+# project's own checks of what the command does not measure
+SIGNOFF_CORES ?= 2
+.PHONY: signoff
+signoff: final views
+	status=0; \
+	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_full.log; \
+	$(MAKE) --no-print-directory -j 1 -k clock-report scan-shift reset-x routed-gate check-floorplan || status=1; \
+	exit $$status
+
 # sign-off
 .PHONY: signoff-ci signoff-early ci
 signoff-ci:
@@ -191,4 +364,13 @@ signoff-ci:
 signoff-early: $(STAMPS)/place.done
 	signoff run signoff/tsu.toml --early $(FLOW_DIR)/export/placed.def
 
-ci: tools-check signoff-ci place placed-gate placed-gate-fails signoff-early equivalence check-floorplan check-floorplan-fails
+# the sign-off command's bench and mutant checks run beside the layout and its checks, each in turn
+FLOW_CHECKS = route placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
+  check-floorplan-scan-fails check-floorplan-slvt-fails scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails routed-gate routed-gate-fails \
+  equivalence
+.PHONY: flow-checks
+ci: tools-check
+	$(MAKE) --no-print-directory -j 2 signoff-ci flow-checks
+
+flow-checks:
+	$(MAKE) --no-print-directory -j 1 $(FLOW_CHECKS)

@@ -11,8 +11,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads; the hand-off timing views are written without the driver, which the chip's own
+# timing supplies, so that its delay is not counted into every arc of the views
+if {![info exists ::handoff_views]} {
+  set ::handoff_views 0
+}
+if {!$::handoff_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # on-chip variation

@@ -19,7 +19,10 @@ export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asa
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the timer keeps one library of a name, so the fast corner reads renamed copies of the memories' views,
+# made by the Makefile; with the same names it had no memory timing and repaired no hold into them
+MACRO_LIB_DIR = $(PROJECT_DIR)/build/libs
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach memory,$(MEMORIES),$(MACRO_LIB_DIR)/$(memory)_fast.lib)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layers.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -31,6 +34,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/io_pins.tcl
 export PIN_LAYER = M5
 export SOUTH_PIN_PITCH_UM = 0.6
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+# chains stitched by location once the cells have a place
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = $(RESULTS_DIR)/3_scan_chains.txt
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
@@ -46,15 +52,24 @@ export STORE_LIFT_UM = 18.0
 # power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
-# placement
+# placement, with setup repair after detailed placement
 export PLACE_DENSITY = 0.68
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export MAX_ROUTING_LAYER = M7
 
-# clock tree and repair
+# clock tree and repair: the SLVT buffer family, with up to 64 sinks a leaf
+export CTS_BUF_LIST = $(foreach size,24 16f 12f 10 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
+export CTS_CLUSTER_SIZE = 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+# repairs keep 10 ps of setup in hand for the routed wires, which took 1.2 ps more than the estimates in
+# run P12
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # runs
 export NUM_CORES = 8

@@ -6,6 +6,7 @@ import sys
 
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.03
+SLVT_SHARE = 0.32
 ASPECT = 1.5
 VERTICAL_LAYERS = {"M1", "M3", "M5", "M7", "M9"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -15,6 +16,10 @@ ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x[0-9]_")
+BUFFER = re.compile(r"^(BUF|HB[0-9]|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+FIRST_STAGE = re.compile(r"\.meta(\\\[\d+\\\])?\$")
+CHAIN_CLOCKS = ["clk"] * 16 + ["hclk"]
 
 NORTH = [
     ("s_vtx_tdata", 256), ("s_vtx_tvalid", 0), ("s_vtx_tready", 0), ("s_vtx_tlast", 0),
@@ -42,6 +47,7 @@ class Layout:
             x, y = int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu
             self.components.append((words[1], words[2], (x, y), place.group(4)))
         self.pins = {}
+        self.directions = {}
         for entry in section(text, "PINS"):
             name = entry.split()[1]
             layer = re.search(r"\+ LAYER (\S+)", entry)
@@ -50,8 +56,21 @@ class Layout:
             self.pins[name] = (layer.group(1) if layer else None,
                                (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
                                special)
+            direction = re.search(r"\+ DIRECTION (\S+)", entry)
+            self.directions[name] = direction.group(1) if direction else None
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+) \d+", "\n".join(section(text, "SPECIALNETS"))))
-        self.signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+) ", "\n".join(section(text, "NETS"))))
+        nets = section(text, "NETS")
+        self.signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+) ", "\n".join(nets)))
+
+        # connections: each net's pins, and the net of each pin ("PIN" stands for a port)
+        self.net_pins = {}
+        self.pin_net = {}
+        for entry in nets:
+            name = entry.split()[1]
+            pins = re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])
+            self.net_pins[name] = pins
+            for pin in pins:
+                self.pin_net[pin] = name
 
 
 def section(text, name):
@@ -76,13 +95,107 @@ def settings(path, found=None):
     return found
 
 
-def master_sizes(flow_home):
+def read_library(flow_home):
     sizes = {}
+    directions = {}
     for lef in glob.glob(os.path.join(flow_home, "platforms/asap7/lef/*.lef")):
         text = open(lef).read()
-        for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-            sizes[name] = (float(width), float(height))
-    return sizes
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text, re.S | re.M):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            directions[name] = {pin: re.search(r"DIRECTION (\w+)", pin_body).group(1)
+                                for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M)
+                                if "DIRECTION" in pin_body}
+    return sizes, directions
+
+
+def clock_of(layout, masters, directions, flop, traced):
+    net = layout.pin_net.get((flop, "CLK"))
+    path = []
+    clock = None
+    while net is not None:
+        if net in traced:
+            clock = traced[net]
+            break
+        path.append(net)
+        ports = [pin for instance, pin in layout.net_pins[net]
+                 if instance == "PIN" and layout.directions.get(pin) == "INPUT"]
+        if ports:
+            clock = ports[0] if ports[0] in ("clk", "hclk") else None
+            break
+        drivers = [(instance, pin) for instance, pin in layout.net_pins[net]
+                   if instance != "PIN" and directions.get(masters.get(instance), {}).get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            break
+        instance, pin = drivers[0]
+        master = masters[instance]
+        if CLOCK_GATE.match(master) and pin == "GCLK":
+            net = layout.pin_net.get((instance, "CLK"))
+        elif BUFFER.match(master):
+            inputs = [name for name, direction in directions.get(master, {}).items() if direction == "INPUT"]
+            net = layout.pin_net.get((instance, inputs[0])) if len(inputs) == 1 else None
+        else:
+            break
+    for name in path:
+        traced[name] = clock
+    return clock
+
+
+def scan_fanout(layout, masters, directions, net):
+    # repair may put buffers between a flop and the next scan input or the port
+    loads = []
+    ports = []
+    pending = [net]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in layout.net_pins[net]:
+            master = masters.get(instance, "")
+            if instance == "PIN":
+                ports += [pin] if pin.startswith("scan_out[") else []
+            elif pin == "SI" and SCAN_FLOP.match(master):
+                loads.append(instance)
+            elif BUFFER.match(master) and directions.get(master, {}).get(pin) == "INPUT":
+                pending += [layout.pin_net[(instance, name)] for name, direction in directions[master].items()
+                            if direction == "OUTPUT" and (instance, name) in layout.pin_net]
+    return loads, ports
+
+
+def trace_chains(layout, masters, directions):
+    chains = {}
+    problems = []
+    seen = set()
+    for index in range(len(CHAIN_CLOCKS)):
+        port = f"scan_in[{index}]"
+        net = layout.pin_net.get(("PIN", port))
+        flops = []
+        while True:
+            where = f"after {flops[-1]}" if flops else f"at {port}"
+            if net is None:
+                problems.append(f"chain {index} stops {where}, which is not connected")
+                break
+            loads, outputs = scan_fanout(layout, masters, directions, net)
+            if outputs == [f"scan_out[{index}]"] and not loads:
+                break
+            if outputs:
+                problems.append(f"chain {index} reaches {', '.join(outputs)} {where}")
+                break
+            if len(loads) != 1:
+                problems.append(f"chain {index} forks {where} into {loads[:2]}" if loads else
+                                f"chain {index} stops {where}: no scan input follows")
+                break
+            if loads[0] in seen:
+                problems.append(f"chain {index} meets {loads[0]} a second time")
+                break
+            seen.add(loads[0])
+            flops.append(loads[0])
+            net = layout.pin_net.get((loads[0], "QN"))
+        chains[index] = flops
+    return chains, problems
 
 
 def expected_north():
@@ -101,7 +214,7 @@ def main():
         return condition
 
     flow = settings(os.environ.get("FLOW_CONFIG", "flow/config.mk"))
-    sizes = master_sizes(os.environ["FLOW_HOME"])
+    sizes, directions = read_library(os.environ["FLOW_HOME"])
     floorplan = Layout(os.environ["FLOORPLAN_DEF"])
     placed = Layout(os.environ["PLACED_DEF"])
     halo = float(flow["MACRO_HALO_UM"])
@@ -198,15 +311,46 @@ def main():
     supply_pins = {name: pin for name, pin in placed.pins.items() if pin[2]}
     expect(supply_pins and all(pin[0] == "M9" for pin in supply_pins.values()), "layers: the supply pins are not on M9")
 
+    # threshold voltages: SLVT cells among the logic cells
+    logic = [master for name, master, place, orientation in placed.components
+             if master not in MEMORIES and not NOT_LOGIC.match(master)]
+    slvt = [master for master in logic if master.endswith("_SL")]
+    slvt_share = len(slvt) / len(logic) if logic else 1.0
+    expect(logic and slvt_share <= SLVT_SHARE, f"slvt: {slvt_share:.1%} of {len(logic)} cells, at most {SLVT_SHARE:.0%}")
+
     # scan: every flop is a muxed-d scan flop
     flops = [master for name, master, place, orientation in placed.components if FLOP.match(master)]
     plain = [master for master in flops if not SCAN_FLOP.match(master)]
     expect(flops and not plain, f"scan: {len(plain)} of {len(flops)} flops have no scan input")
 
+    # scan: 16 balanced clk chains and one hclk chain, each on its own ports and one clock
+    masters = {name: master for name, master, place, orientation in placed.components}
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    chains, problems = trace_chains(placed, masters, directions)
+    for problem in problems:
+        failures.append(f"scan: {problem}")
+    traced = {}
+    for index, chain in chains.items():
+        if not chain:
+            continue
+        clocks = {clock_of(placed, masters, directions, flop, traced) for flop in chain}
+        expect(clocks == {CHAIN_CLOCKS[index]}, f"scan: chain {index} is clocked by {sorted(map(str, clocks))}, "
+                                                 f"not {CHAIN_CLOCKS[index]} alone")
+        for end, flop in (("starts", chain[0]), ("ends", chain[-1])):
+            expect(not FIRST_STAGE.search(flop), f"scan: chain {index} {end} on {flop}, a synchronizer's first stage")
+    clk_lengths = [len(chains[index]) for index, clock in enumerate(CHAIN_CLOCKS) if clock == "clk"]
+    expect(max(clk_lengths) - min(clk_lengths) <= 1, f"scan: clk chains of {min(clk_lengths)} to {max(clk_lengths)} flops")
+    chained = [flop for chain in chains.values() for flop in chain]
+    expect(len(chained) == len(set(chained)) == len(scan_flops),
+           f"scan: {len(scan_flops - set(chained))} of {len(scan_flops)} scan flops on no chain")
+    stages = [name for name in scan_flops if FIRST_STAGE.search(name)]
+    expect(stages, "scan: no synchronizer first stage found, so chain ends cannot be judged")
+
     print(f"outline {width:.3f} x {height:.3f} um, utilization at the floorplan {utilization:.1%} "
           f"(cells {cells:.0f} um2, macros {macros:.0f} um2), {len(boxes)} macros, "
-          f"{len(north)} north and {len(south)} south pins, {len(flops)} flops")
-    print("note: scan chains are not stitched yet, so their order and balance are not checked")
+          f"{len(north)} north and {len(south)} south pins, {len(flops)} flops, SLVT {slvt_share:.1%} of the cells")
+    print(f"scan chains of {', '.join(str(len(chain)) for chain in chains.values())} flops, "
+          f"{len(stages)} synchronizer first stages")
     for failure in failures:
         print(f"FAIL {failure}")
     print("check_floorplan: " + ("FAIL" if failures else "PASS"))

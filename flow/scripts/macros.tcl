@@ -38,6 +38,38 @@ proc place_memory {inst x y orientation} {
   set origin_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
   set x [expr {$origin_x + round(($x - $origin_x) / $site_width) * $site_width}]
   set y [expr {$origin_y + floor(($y - $origin_y) / $row_height + 1e-6) * $row_height}]
+
+  # the pins are 24 nm squares on M4 at one edge; the router reaches them cleanly only from an M5 track
+  # at most 18 nm outside that edge, and with none there it ran M4 into the memory (router violations in
+  # run P6), so the memory moves by up to four sites towards its pins to have one, which narrows only the
+  # channel that its pins face
+  set tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  set track_x [lmap value [$tracks getGridX] {expr {$value / double($dbu)}}]
+  set track_origin [lindex $track_x 0]
+  set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set reach 0.018
+  set placed 0
+  set direction [expr {$orientation eq "R0" ? -1 : 1}]
+  foreach step {0 1 2 3 4} {
+    set shift [expr {$direction * $step}]
+    set candidate [expr {$x + $shift * $site_width}]
+    if {$orientation eq "R0"} {
+      set edge $candidate
+      set gap [expr {fmod($edge - $track_origin, $track_pitch)}]
+    } else {
+      set edge [expr {$candidate + $width}]
+      set gap [expr {fmod($track_pitch - fmod($edge - $track_origin, $track_pitch), $track_pitch)}]
+    }
+    if {$gap <= $reach + 1e-6 || $gap >= $track_pitch - 1e-6} {
+      set x $candidate
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "macros: no M5 track within $reach um of the pin edge of [$inst getName]"
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }

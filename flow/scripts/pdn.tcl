@@ -28,11 +28,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend memory_masters [[$inst getMaster] getName]
   }
 }
-# the grid's halo stays inside the rows' halo, so that the rails beside a memory meet core straps
+# the grid's halo is the rows' halo, which keeps core straps off the pin edges, where a strap 1.4 um out
+# hemmed in the register files' pins; the memory grid climbs to the core's M8 on M7 straps of its own,
+# because M6 stripes drawn past the memory to the core's M7 straps put a second via array into the core's
+# crossings there
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_masters] \
-  -halo [lrepeat 4 [expr {$::env(MACRO_HALO_UM) / 2}]] -grid_over_boundary
+  -halo [lrepeat 4 $::env(MACRO_HALO_UM)]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.128 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M7 M8}

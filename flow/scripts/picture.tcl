@@ -3,7 +3,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros only: the grid would hide the placement
+# cells, macros and signal wires: the grid would hide them
 save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

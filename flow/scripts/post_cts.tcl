@@ -4,3 +4,10 @@ read_sdc $::env(TSU_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# the stage's own report comes before this hook, so the repaired tree is reported here
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew
