@@ -140,7 +140,8 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
-	$(call stamp,$(STAMPS)/place.sha $(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/scripts/post_cts.tcl)
+	$(call stamp,$(STAMPS)/place.sha $(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/scripts/post_cts.tcl \
+	  flow/scripts/port_buffers.tcl)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(ORFS) clean_cts clean_route clean_finish

@@ -62,10 +62,12 @@ export CTS_BUF_LIST = $(foreach size,24 16f 12f 10 8 6f 4f 3 2,BUFx$(size)_ASAP7
 export CTS_CLUSTER_SIZE = 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-# repairs keep 10 ps of setup in hand for the routed wires, which took 1.2 ps more than the estimates in
-# run P12
-export HOLD_SLACK_MARGIN = 10
+# repairs keep slack and slew in hand for the routed wires: in run P12 setup came out 1.2 ps short of the
+# estimates, in run P13 sign-off read 2.8 ps of hold missing where the estimate kept 10 ps, and the scan
+# enable's buffer tree reached 0.372 ns of slew against 0.32
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

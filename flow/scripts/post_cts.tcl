@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 
 # the stage's own report comes before this hook, so the repaired tree is reported here
