@@ -11,21 +11,26 @@ Stolzite-TSU interface document.
 State of the views
 ==================
 
-The layout is placed but not yet routed, so the hand-off views (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF and the SDC) are not yet
-built. The outline and pin order below are those of run P4 and are fixed at
-RTL freeze.
+The layout is routed and streamed. ``make views`` writes the hand-off views
+of the final layout into ``build/flow/export/views``: the abstract LEF, the
+netlist, the GDS merged with the kit's cells, the constraints as the layout
+read them, and Liberty timing models and SPEF at the slow and fast corners,
+each corner in a session of its own. The timing models are written without
+the input driver of the block's constraints, so that the chip's own drivers
+are not counted twice. The outline and pin order below are those of run P14
+and are fixed at RTL freeze. The block is not signed off, and
+``signoff/pending`` lists its open items.
 
 Outline and pins
 ================
 
-.. table:: Outline of run P4
+.. table:: Outline of run P14
 
    ===============  ======================================
    Item             Value
    ===============  ======================================
-   core             279.02 x 186.03 um, 3:2, long edge north
-   die              281.18 x 188.19 um
+   core             278.48 x 185.76 um, 3:2, long edge north
+   die              280.64 x 187.92 um
    core offset      1.08 um on every side
    routing layers   M1 to M7 for signals
    power layers     M8 and M9, pins on the M9 straps
@@ -74,6 +79,24 @@ Every stream input goes straight into a flop and every output comes from one.
 
 Every input is specified with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a load of 4 fF.
+
+Clock tree
+==========
+
+The ``clk`` tree inside the macro has an insertion delay of 277 to 298 ps at
+the slow corner (mean 288 ps) and ``hclk`` one of 153 to 158 ps, from run
+P14 after the tree, with estimated wires. The chip's clock tree should reach
+the macro's clock pins that much earlier than its own registers. The port
+registers lie within 9 ps of the mean arrival.
+
+Scan
+====
+
+The macro has 16 scan chains in ``clk`` of 1,943 or 1,944 flops and one in
+``hclk`` of 232 flops (run P14). Each flop inverts, so a chain of odd length
+returns the complement of its input. ``scan_en`` selects shift, and
+``test_mode`` passes ``rst_n`` to the registers directly. Shift runs at
+100 MHz on both clocks.
 
 Power
 =====

@@ -455,7 +455,17 @@ Full scan uses muxed-D scan flops whose QN output inverts the chain. There
 are 16 chains in ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one in
 ``hclk`` (``scan_in[16]``, ``scan_out[16]``), balanced, and no chain ends on
 a synchronizer's first stage. The scan ports are declared in the RTL, with
-outputs tied low until the chains are stitched after placement.
+outputs tied low there.
+
+The flops are swapped for their scan twins after the floorplan and stitched
+by location after global placement. The ``clk`` flops are cut into 16 slabs
+of equal count from west to east, chain k taking slab k, and each slab is
+walked in a serpentine of stripes. The ``hclk`` flops form chain 16. Where a
+synchronizer's first stage would begin or end a chain, the nearest other flop
+takes that place. Every chain flop takes the rising edge of its clock, so no
+chain needs a lockup latch. The stitch writes the order of every chain to a
+chain file beside the placed netlist, from which the scan shift test takes
+the chain lengths.
 
 Every register group sits behind ``tsu_clock_gate``, whose test enable is
 ``scan_en``. Each macro's clock is gated by its own access.
@@ -535,12 +545,12 @@ The macros take 9,174 um2: four ``fakeram7_64x256`` of 33.25 x 46.8 um, two
 stay in R0 or MY and face their logic east or west.
 
 The plan's estimate of 12,000 um2 of cells gave a core near 226 x 151 um. The
-synthesis of run P4 (commit f788b69, two lanes) gives 23,006 um2 of cells
-after the scan swap, so the core is (23,006 + 9,174) / 0.62 = 51,903 um2,
-which is 279.0 x 186.0 um at 3:2 (5,167 sites by 689 rows). The outline is
+synthesis of run P7 (commit 8a1064c, two lanes) gives 22,876 um2 of cells
+after the scan swap, so the core is (22,876 + 9,174) / 0.62 = 51,694 um2,
+which is 278.5 x 185.8 um at 3:2 (5,157 sites by 688 rows). The outline is
 derived again by ``make outline`` until RTL freeze and then fixed.
 
-The north edge of 279 um holds 856 stream pins in the bridge's order (vertex,
+The north edge of 278 um holds 856 stream pins in the bridge's order (vertex,
 record, bin-list, west to east, each bus with bit 0 westmost) on M5, each
 stream spread evenly over the stretch of the edge above its own logic, which
 averages 0.32 um a pin. The south edge holds the AHB-Lite, clock, reset and scan
@@ -557,14 +567,60 @@ pins at a pitch of 0.6 um.
   batch controller and box stores sit between the lanes and the banks.
 * South edge centre: the AHB-Lite registers and the crossings.
 
-Signals route on M1 to M7. The grid uses M1 and M2 followpins, lower straps,
-and M8 and M9 for power, with its pins on the M9 straps.
+Signals route on M1 to M7. The grid uses M1 and M2 followpins, straps on M5
+to M7, and M8 and M9 for power, with its pins on the M9 straps. Each memory
+has a grid of its own: M5 straps cross its supply pins on M4, and M6 and M7
+straps within its halo climb to the core's M8. Core straps stop at the
+memories' halos, so that no strap takes the tracks that lead to their pins.
+
+A memory's signal pins are 24 nm squares on M4 along one edge, which the
+router reaches cleanly only from an M5 track that lies at most 18 nm outside
+that edge. Each memory is therefore moved by up to four sites towards its
+pins until such a track exists, which narrows only the channel its pins
+face.
+
+Clock tree
+==========
+
+The ``clk`` tree starts at the clock pin near the middle of the south edge. It
+is built from one family of SLVT buffers (``BUFx2`` to ``BUFx24``) with at most
+64 sinks on a leaf buffer. SLVT keeps the insertion delay short, and with it
+the 5% derate on the parts of two registers' clock paths below their common
+point. The ``hclk`` tree serves the AHB-Lite registers and the fabric side of
+the crossings, about 230 flops.
+
+Every register group is clocked through a clock gate, and each macro's clock
+pin hangs behind its wrapper's gate, so the macros are leaves of the register
+tree and see the clock when the flops do. A gate's enable is checked against
+the gate's own clock, which arrives earlier than its registers' clock by the
+buffers below the gate. The registers loaded under ``m_rec_tready`` and
+``s_vtx_tvalid`` therefore have one gate for each 64-bit group, placed beside
+the group, so that only one buffer level lies below each of these gates.
+
+.. table:: Clock tree targets at the slow corner
+
+   =============================  ==========  =====================================================
+   Figure                         Target      Reason
+   =============================  ==========  =====================================================
+   skew between registers of one  <= 30 ps    the stage budget in the timing section counts 30 ps
+   clock                                      of skew
+   insertion delay at a register  <= 350 ps   each clock path below two far registers' common point
+   or macro clock pin                         carries 5% derate, so a 350 ps tree costs a cross-die
+                                              path at most 35 ps
+   port register arrival          within      the port budgets count from the mean clock arrival,
+                                  30 ps of    and a port register that far from it loses as much
+                                  the mean    of its port's budget
+   =============================  ==========  =====================================================
+
+``make clock-report`` measures these figures on the layout after the clock
+tree and fails when one is missed.
 
 Timing
 ======
 
-At the slow corner a stage has 677.9 ps less 20 ps of uncertainty, 5% derate,
-flop overhead and skew, which leaves about 520 ps of logic. Multipliers are
+At the slow corner a stage has 677.9 ps less 20 ps of uncertainty, about
+30 ps of 5% derate, 75 ps of flop overhead and 30 ps of skew, which leaves
+about 520 ps of logic. Multipliers are
 split into stages to fit. After uncertainty the port budgets leave 348 ps
 (record), 388 ps (vertex) and 418 ps (bin-list) inside the block, so every
 stream port is registered at the boundary: inputs go straight into a flop,

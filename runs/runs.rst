@@ -3,7 +3,8 @@ Runs
 ====
 
 One row a run that decided something. Timing is at the slow corner, with ideal
-clocks before the clock tree. Area is the placed standard-cell area. Each run
+clocks before the clock tree; after routing it is read on extracted wires by
+``make routed-gate``, and hold at the fast corner. Area is the placed standard-cell area. Each run
 has a record in this folder. Hold at placement is counted with ideal clocks and
 is not a figure of that stage.
 
@@ -20,4 +21,23 @@ is not a figure of that stage.
                                                                misses
    P4     f788b69             placement   -14.8      -0.03     18      not run     not run    25,098        P4
                                                                misses
+   P5     66fbee8             clock tree  -43.2      -1.04     met     not run     not run    not read      P5
+                                  (T2)
+   P6     66fbee8 and the     detailed    met after  0         met     not read    220        not read      P5
+          bank changes        route       the tree
+   P7     8a1064c             detailed    met after  0         met     5 edges     226        not read      P7
+                              route       the tree
+   P8     8a1064c             detailed    met,       0         fast    not read    0          not read      P7
+                              route       extracted            not
+                                                               read
+   P12    8a1064c             detailed    -1.2,      -0.001    met     not read    0          not read      P7
+                              route       extracted
+   P13    4020fcf             GDS         met,       0         -1.2    not read    0          not read      P7
+                                          extracted            (scan
+                                                               input)
+   S1     4020fcf, run P13    sign-off    met        0         -2.8    sign-off    sign-off   not read      S1
+                                                               (scan   passed      passed
+                                                               input)
+   P14    9650cb1             GDS         met,       0         met     not read    0          not read      P7
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========

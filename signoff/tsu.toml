@@ -86,6 +86,18 @@ reason = "the scan flops are swapped in after the floorplan and stitched after p
 [power]
 workload = "test=workload"
 
+# bits that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "sequential and non-sequential transfers are served alike, so htrans[1] alone tells a transfer from idle or busy"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+         "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has bits 15:10 or 31:26; the scissor fields are 10 bits at 9:0 and 25:16"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
@@ -104,8 +116,8 @@ from = ["hresetn"]
 reason = "fabric reset, brought into clk by a reset synchronizer to clear the core side of the crossings"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["*.core_rst_sync"]
+scheme = "reset"
+from = ["u_cdc.u_core_reset.q"]
 reason = "core reset, brought into hclk by a reset synchronizer to clear the fabric side of the crossings"
 
 [[crossing]]
