@@ -5,9 +5,8 @@ S1: first whole sign-off
 S1 ran ``signoff run signoff/tsu.toml -j 2`` on run P13 in both modes. It
 started at 16:48 from the working tree that became commit 4020fcf, with the
 RTL of commit 8a1064c. It used at most about 20 GB (the lowest free memory
-read 26 GB of 47) and had run for 2 h 45 min without finishing when this record was written
-(at 19:35, with DRC, gate-level simulation, the RTL and clock checks still
-to report). Lines from its report so far, cut at 150 characters:
+read 26 GB of 47) and had run for 3 h without finishing when this record was written (at 19:55,
+with DRC and gate-level simulation still to report). Lines from its report so far, cut at 150 characters:
 
 .. code-block:: text
 
@@ -53,6 +52,13 @@ to report). Lines from its report so far, cut at 150 characters:
    PASS  bench        15 of 15 items passed, 8091 s
    FAIL  routing      6 of 7 items passed, 9604 s
            fail pending/*: nothing fails under the pending row tsu:routing: remove the row
+   FAIL  rtl          7 of 8 items passed, 9933 s
+           fail pending/*: nothing fails under the pending row tsu:rtl: remove the row
+   PASS  exceptions   3 of 3 items passed, 10710 s
+   PASS  constrained  19 of 19 items passed, 10712 s
+   FAIL  clocks       16 of 17 items passed, 10712 s
+           fail pending/*: nothing fails under the pending row tsu:clocks: remove the row
+   PASS  sdc          21 of 21 items passed, 10713 s
 
 A FAIL whose only line asks for a pending row's removal is a check that
 passed while its row still stood; those rows are gone from

@@ -41,7 +41,8 @@ sign-off rows from S1 on run P13 (commit 4020fcf), before the fixes of P14.
 | Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 232; shift test passes (`make scan-shift`) | met |
 | Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (measured on a copy of commit 0967b11 without the FIFO assertion) | met, not yet in CI |
 | Static IR drop | at most 2% per rail | passes in S1 | met in S1 |
-| DRC, LVS, antennas, power grid, equivalence | sign-off checks | pass in S1 | met in S1 |
+| LVS, antennas, power grid, routing, clock tree, equivalence, RTL registers, constraints | sign-off checks | pass in S1 | met in S1 |
+| DRC, gate-level simulation | sign-off checks | not yet reported by S1 when this was written | open |
 | Crossings, structure, electrical | sign-off checks | open in S1, see `signoff/pending` | open |
 
 ## Using the repository
