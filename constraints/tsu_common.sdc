@@ -89,10 +89,6 @@ set_false_path -hold -from [get_clocks hclk] -to $into_clk
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $into_hclk
 set_false_path -hold -from [get_clocks clk] -to $into_hclk
 
-# hresetn reaches its synchronizer after the fabric's own budget, so that budget is added to its bound
-set_max_delay -ignore_clock_latency [expr {$ahb_budget + $clk_period}] -from [get_ports hresetn] -to $into_clk
-set_false_path -hold -from [get_ports hresetn] -to $into_clk
-
 # held words are read only after their request has passed a synchronizer, so they get the same bound and no hold check
 set_max_delay -ignore_clock_latency $clk_period -from $config_hold -to [get_clocks clk]
 set_false_path -hold -from $config_hold -to [get_clocks clk]

@@ -384,7 +384,9 @@ two-flop synchronizer in ``clk``, whose output is the core reset. In
 ``hresetn`` resets the fabric domain. It is released synchronously to ``hclk``
 by the system, as AHB requires, so it resets the AHB logic directly and is
 timed as an ``hclk`` input. Each crossing side also takes the other domain's
-reset through a reset synchronizer.
+reset through a reset synchronizer. The fabric reset enters that synchronizer
+from an ``hclk`` register, so that ``hresetn`` itself reaches only ``hclk``
+logic.
 
 .. table:: Reset behaviour
 
@@ -421,8 +423,9 @@ rises, and it must be clear before the core side's first sample after
 release, so the core reset needs at least 3 x 2.5 - 0.68 = 6.8 ns. The 10 ns
 minimum leaves 3 ``clk`` cycles of margin. ``hresetn`` must stay low for at
 least two ``hclk`` cycles. The fabric side resets at the first edge that sees
-it low, and the core side is clear within 4 ``clk`` edges (2.71 ns), which is
-longer than one ``hclk`` period. Two periods leave about 2.3 ns before the
+it low, and the same edge sets the fabric reset register, after which the core
+side is clear within 4 ``clk`` edges (2.71 ns), which is longer than one
+``hclk`` period. Two periods leave about 2.3 ns before the
 fabric side can start its next transfer.
 
 Configuration crossing

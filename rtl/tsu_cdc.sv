@@ -54,10 +54,18 @@ module tsu_cdc (
     .q   (core_rst_fabric)
   );
 
+  // hresetn is released on hclk, so it enters clk from an hclk register: the port itself then stays
+  // in hclk, and the crossing starts at a register that feeds the synchronizer alone
+  logic fabric_rst;
+
+  always_ff @(posedge hclk) begin
+    fabric_rst <= !hresetn;
+  end
+
   tsu_sync u_fabric_reset_core (
     .clk (clk),
     .rst (1'b0),
-    .d   (!hresetn),
+    .d   (fabric_rst),
     .q   (fabric_rst_core)
   );
 

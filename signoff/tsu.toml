@@ -111,9 +111,9 @@ modes = ["func"]
 reason = "asynchronous core reset pin, released through a two-flop synchronizer in clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-reason = "fabric reset, brought into clk by a reset synchronizer to clear the core side of the crossings"
+scheme = "reset"
+from = ["u_cdc.fabric_rst"]
+reason = "fabric reset, registered on hclk (hresetn is released on hclk) and brought into clk by a reset synchronizer to clear the core side of the crossings"
 
 [[crossing]]
 scheme = "reset"
