@@ -31,10 +31,21 @@ foreach bterm [$block getBTerms] {
       $iterm connect $inner
     }
   } elseif {$io eq "OUTPUT" && !([llength $iterms] == 1 && [only_buffers $iterms OUTPUT])} {
-    set inner $net
-    set net [odb::dbNet_create $block "[$bterm getName]_port"]
-    $bterm disconnect
-    $bterm connect $net
+    if {[llength [$net getBTerms]] == 1} {
+      # the port keeps its net, and so its name, so that netlist, SPEF and SDC name the same net;
+      # the driver and any loads move to an inner net
+      set inner [odb::dbNet_create $block "[$net getName]_inner"]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    } else {
+      # a net shared by several ports: this port gets a net of its own
+      set inner $net
+      set net [odb::dbNet_create $block "[$bterm getName]_port"]
+      $bterm disconnect
+      $bterm connect $net
+    }
   } else {
     continue
   }
