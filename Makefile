@@ -348,11 +348,13 @@ check-floorplan-fails:
 
 # the whole sign-off: the layout to GDS and its views, the sign-off command in both modes, and the
 # project's own checks of what the command does not measure
-SIGNOFF_CORES ?= 2
+# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_CORES ?= 3
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	$(MAKE) --no-print-directory -j 1 -k clock-report scan-shift reset-x routed-gate check-floorplan || status=1; \
 	exit $$status
@@ -360,7 +362,7 @@ signoff: final views
 # sign-off
 .PHONY: signoff-ci signoff-early ci
 signoff-ci:
-	signoff run signoff/tsu.toml --only lock,design,bench,mutants,goals --out $(BUILD)/signoff-ci
+	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage,goals --out $(BUILD)/signoff-ci
 
 signoff-early: $(STAMPS)/place.done
 	signoff run signoff/tsu.toml --early $(FLOW_DIR)/export/placed.def
