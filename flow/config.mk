@@ -57,9 +57,13 @@ export PLACE_DENSITY = 0.68
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export MAX_ROUTING_LAYER = M7
 
-# clock tree and repair: the SLVT buffer family, with up to 64 sinks a leaf
+# clock tree and repair: the SLVT buffer family, with up to 64 sinks a leaf, and the skew target of the
+# specification (30 ps) as the tree builder's limit, which otherwise allows a tenth of the period (68 ps) and
+# spends it on timing: run P15 came out at 30.3 ps after the tree and 33.8 ps routed
 export CTS_BUF_LIST = $(foreach size,24 16f 12f 10 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
 export CTS_CLUSTER_SIZE = 64
+export CTS_ARGS = -repair_clock_nets -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -buf_list {$(CTS_BUF_LIST)} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # repairs keep slack and slew in hand for the routed wires: in run P12 setup came out 1.2 ps short of the
