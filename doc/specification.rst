@@ -15,6 +15,17 @@ document. Where the two differ, this document is corrected first and the model
 follows. Port-level behaviour, registers and the outcome of colliding requests
 are given in the interface document, Stolzite-TSU interface.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit d463d61, the last change that the first whole
+sign-off run called for (the fabric reset's way into ``clk``). At that commit
+the bench covers 99.92% of the RTL's lines and 99.80% of its branches, and CI
+runs the coverage check. From then on an RTL change needs a reason from a
+report, a review or a failing test, and the change's commit and run record
+name that reason. The open item AR-1 of the design review is such a reason
+when its fix comes.
+
 Units and data flow
 ===================
 
@@ -614,6 +625,10 @@ the group, so that only one buffer level lies below each of these gates.
                                   30 ps of    and a port register that far from it loses as much
                                   the mean    of its port's budget
    =============================  ==========  =====================================================
+
+The tree builder takes the skew target as its own limit. Without one it
+allows a tenth of the period (68 ps) and spends it on timing: run P15 came
+out at 30.3 ps after the tree, and run P16, with the limit, at 22.7 ps.
 
 ``make clock-report`` measures these figures on the layout after the clock
 tree and fails when one is missed.
