@@ -40,4 +40,8 @@ is not a figure of that stage.
                                                                input)
    P14    9650cb1             GDS         met,       0         met     not read    0          not read      P7
                                           extracted
+   P15    139b2b7             GDS         met,       0         met     not read    0          not read      P15
+                                          extracted
+   P16    0747cb1             GDS         met,       0         met     none        0          not read      P15
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
