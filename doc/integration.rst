@@ -17,14 +17,14 @@ netlist, the GDS merged with the kit's cells, the constraints as the layout
 read them, and Liberty timing models and SPEF at the slow and fast corners,
 each corner in a session of its own. The timing models are written without
 the input driver of the block's constraints, so that the chip's own drivers
-are not counted twice. The outline and pin order below are those of run P14
+are not counted twice. The outline and pin order below are those of run P16
 and are fixed at RTL freeze. The block is not signed off, and
 ``signoff/pending`` lists its open items.
 
 Outline and pins
 ================
 
-.. table:: Outline of run P14
+.. table:: Outline of run P16
 
    ===============  ======================================
    Item             Value
@@ -83,17 +83,20 @@ with a load of 4 fF.
 Clock tree
 ==========
 
-The ``clk`` tree inside the macro has an insertion delay of 277 to 298 ps at
-the slow corner (mean 288 ps) and ``hclk`` one of 153 to 158 ps, from run
-P14 after the tree, with estimated wires. The chip's clock tree should reach
-the macro's clock pins that much earlier than its own registers. The port
-registers lie within 9 ps of the mean arrival.
+The ``clk`` tree inside the macro has an insertion delay of 287 to 309 ps at
+the slow corner (mean 300 ps) and ``hclk`` one of 151 to 157 ps, from run
+P16 after the tree, with estimated wires. On the routed database with
+extracted wires the ``clk`` registers see 262 to 295 ps (mean 284 ps) and
+the ``hclk`` registers 146 to 152 ps. The chip's clock tree should reach
+the macro's clock pins that much earlier than its own registers, and the
+timing models in the hand-off views carry the routed figures. The port
+registers lie within 12 ps of the mean arrival, routed.
 
 Scan
 ====
 
 The macro has 16 scan chains in ``clk`` of 1,943 or 1,944 flops and one in
-``hclk`` of 232 flops (run P14). Each flop inverts, so a chain of odd length
+``hclk`` of 233 flops (run P16). Each flop inverts, so a chain of odd length
 returns the complement of its input. ``scan_en`` selects shift, and
 ``test_mode`` passes ``rst_n`` to the registers directly. Shift runs at
 100 MHz on both clocks.

@@ -93,14 +93,14 @@ Vertex beat
 
 .. table:: Vertex beat (``s_vtx_tdata``)
 
-   ============  ==========================================
-   Bits          Field
-   ============  ==========================================
-   56k+15:56k    X of vertex k (signed 12.4), k = 0, 1, 2
-   56k+31:56k+16 Y of vertex k (signed 12.4)
-   56k+55:56k+32 z of vertex k (unsigned 24 bits)
-   255:168       tag, 88 bits, copied to the record unchanged
-   ============  ==========================================
+   =============  ==========================================
+   Bits           Field
+   =============  ==========================================
+   56k+15:56k     X of vertex k (signed 12.4), k = 0, 1, 2
+   56k+31:56k+16  Y of vertex k (signed 12.4)
+   56k+55:56k+32  z of vertex k (unsigned 24 bits)
+   255:168        tag, 88 bits, copied to the record unchanged
+   =============  ==========================================
 
 Setup arithmetic
 ----------------
@@ -322,13 +322,13 @@ Two registered stalls control the front end.
 
 .. table:: Stalls
 
-   ==============  =====================  =========================================
-   Stall           Raised by              Holds
-   ==============  =====================  =========================================
-   ``fifo_stall``  record FIFO occupancy  vertex input, lane fronts, lane backs,
-                                          merge
-   ``admit_stall`` batch controller queue vertex input, lane fronts
-   ==============  =====================  =========================================
+   ===============  ======================  =========================================
+   Stall            Raised by               Holds
+   ===============  ======================  =========================================
+   ``fifo_stall``   record FIFO occupancy   vertex input, lane fronts, lane backs,
+                                            merge
+   ``admit_stall``  batch controller queue  vertex input, lane fronts
+   ===============  ======================  =========================================
 
 Each unit copies the stalls it uses into a register of its own, and every
 stage of that unit uses the copy in its clock-gate enable. The lane backs and
@@ -371,12 +371,12 @@ Clocks, resets and modes
 
 .. table:: Clocks
 
-   =======  =====================  ==========================================
-   Clock    Period                 Domain
-   =======  =====================  ==========================================
-   ``clk``  677.9 ps (1.475 GHz)   datapath, all macros
-   ``hclk`` 2.5 ns (400 MHz)       AHB-Lite registers, asynchronous to clk
-   =======  =====================  ==========================================
+   ========  =====================  ==========================================
+   Clock     Period                 Domain
+   ========  =====================  ==========================================
+   ``clk``   677.9 ps (1.475 GHz)   datapath, all macros
+   ``hclk``  2.5 ns (400 MHz)       AHB-Lite registers, asynchronous to clk
+   ========  =====================  ==========================================
 
 In the ``shift`` mode both clock ports carry a 100 MHz scan clock, and
 ``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0.

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 P15 and P16: fabric reset register, skew limit
-=============================================
+==============================================
 
 Both runs take the layout from synthesis to GDS with ``make final`` at eight
 threads, each in a copy of the working tree with a build folder of its own.

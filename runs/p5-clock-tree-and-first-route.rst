@@ -1,6 +1,6 @@
-=====================================
+======================================
 P5 and P6: clock tree and first routes
-=====================================
+======================================
 
 P5 placed commit 66fbee8, which gives the binning units their local reset
 registers and splits the clock gates of the record port and the vertex slots
@@ -11,18 +11,18 @@ on these layouts before the flow's settings were fixed.
 
 .. table:: Clock tree trials, slow corner, timing after the tree's repair
 
-   =====  ===========  ================================  ==============  ==========  ================
-   Trial  Layout       Tree settings                     Insertion (ps)  Skew (ps)   WNS after repair
-   =====  ===========  ================================  ==============  ==========  ================
-   T1     P4           the tree builder's own choice     373 to 400      26.5        -57.7 ps, 3 ends
-   T2     P5           RVT BUFx16f and BUFx12f, leaves   402 to 439      36.7        -43.2 ps, 108
-                       of at most 24 sinks within 20 um,                             ends
+   =====  ===========  ==================================  ==============  ==========  ================
+   Trial  Layout       Tree settings                       Insertion (ps)  Skew (ps)   WNS after repair
+   =====  ===========  ==================================  ==============  ==========  ================
+   T1     P4           the tree builder's own choice       373 to 400      26.5        -57.7 ps, 3 ends
+   T2     P5           RVT BUFx16f and BUFx12f, leaves     402 to 439      36.7        -43.2 ps, 108
+                       of at most 24 sinks within 20 um,                               ends
                        a buffer every 60 um
-   T3     P5           the tree builder's own choice     263 to 282      19.1        met
-   T4     P5           the SLVT buffer family, BUFx2 to  252 to 272      20.0        met
+   T3     P5           the tree builder's own choice       263 to 282      19.1        met
+   T4     P5           the SLVT buffer family, BUFx2 to    252 to 272      20.0        met
                        BUFx24, leaves of at most 64
                        sinks
-   =====  ===========  ================================  ==============  ==========  ================
+   =====  ===========  ==================================  ==============  ==========  ================
 
 T1 failed only at the clock gates of the record port's output and skid
 registers, whose enables m_rec_tready drives. One gate clocked 530 registers

@@ -44,4 +44,6 @@ is not a figure of that stage.
                                           extracted
    P16    0747cb1             GDS         met,       0         met     none        0          not read      P15
                                           extracted
+   S2     0747cb1, run P16    sign-off    +22.5      0         +15.3   sign-off    sign-off   25,149        S2
+                                                                       passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========

@@ -1,0 +1,18 @@
+name,figure,value
+tsu,bench_batch_cycles,577
+tsu,bench_binlist_first_word_cycles,5
+tsu,bench_scatter_pairs_per_cycle,4
+tsu,bench_uneven_batch_cycles,716
+tsu,cell_area_um2,25148.9
+tsu,core_area_um2,51730.1
+tsu,die_area_um2,52737.5
+tsu,excepted_endpoints,638
+tsu,exceptions,12
+tsu,hold_slack_ns,0.015263
+tsu,max_delays_ns,10.6779
+tsu,period_ns,0.6779
+tsu,power_mw,119.214
+tsu,setup_slack_ns,0.022464
+tsu,synth_cells,144050
+tsu,timed_endpoints,131423
+tsu,wire_length_um,1.03133e+06

@@ -9,41 +9,44 @@ up to 256 into bin lists for 256 tiles of 64 x 64 pixels. Records leave on a
 scissor, cull and batch controls. It is one flat ASAP7 hard macro with 14 SRAM
 macros, clocked at 1.475 GHz.
 
-![Routed layout, run P14](doc/layout.png)
+![Routed layout, run P16](doc/layout.png)
 
-The layout is routed and streamed to GDS, and one whole sign-off run (S1,
-on run P13) has been made. The block is not signed off: `signoff/pending`
-lists every open item with its figure and cause.
+The layout is routed and streamed to GDS, and the whole sign-off has run
+twice in both modes: S1 on run P13 and S2 on run P16 (commit 0747cb1), whose
+layout is what the current commit builds. The block is not signed off:
+`signoff/pending` lists every open item with its figure and cause, and
+`runs/s2-second-whole-signoff.rst` holds S2's report. The RTL is frozen at
+commit d463d61 (see the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures come from commit 9650cb1 and its run P14 (`runs/p7-route-closure.rst`
-and the run table in `runs/runs.rst`) unless a row says otherwise. The bench
-figures come from `signoff run --only lock,design,bench,goals`, and the
-sign-off rows from S1 on run P13 (commit 4020fcf), before the fixes of P14.
+Figures come from commit 0747cb1, its run P16 and the sign-off run S2 on it
+(`runs/s2-second-whole-signoff.rst`, `runs/p15-reset-register-and-skew-limit.rst`
+and the run table in `runs/runs.rst`) unless a row says otherwise.
 
 | Target | Required | Measured | State |
 | --- | --- | --- | --- |
-| Core clock, slow corner, routed | 677.9 ps | setup met at both corners on extracted wires (P14, `make routed-gate`); S1 on P13: setup met in both modes | met, not yet signed off |
-| Hold, fast corner, routed | no miss | met on extracted wires (P14); S1 on P13: one endpoint 2.8 ps short, scan_in[14] to its first flop | open until the next sign-off run |
-| Router violations | none | 0 (P14) | met |
-| Placed timing of the trial netlist | WNS no worse than -34 ps | -14.8 ps in P4 (commit f788b69); -19.5 ps before and met after the setup repair of P14 | met |
-| Clock tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 20.5 ps, 277 to 298 ps, port registers within 8.3 ps (P14, `make clock-report`) | met |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | met after routing with the rest of the design (P14) | met |
+| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at both corners (S2); worst setup slack +17.8 ps in the flow's final report | met |
+| Hold, fast corner, routed | no miss | met in both modes (S2) | met |
+| Router violations | none | 0 (P16) | met |
+| Placed timing of the trial netlist | WNS no worse than -34 ps | -14.8 ps in P4 (commit f788b69) | met |
+| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 22.7 ps, 286.6 to 309.3 ps, port registers within 8.0 ps (P16, `make clock-report`) | met |
+| Clock skew on routed, extracted wires | the same 30 ps | 33.5 ps (P16, clock report run by hand on the routed database) | open |
+| Slew | the library's 0.32 ns | 27 pins of setup-repair buffers and scan-enable loads up to 0.410 ns (S2, electrical) | open |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | met after routing with the rest of the design | met |
 | Batch figure, standard orders | at most 620 cycles | 577 | met |
 | Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 | open |
 | Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | met |
 | First bin-list word after scatter end | at most 5 cycles | 5 | met |
 | Synthesized cells, two lanes | about 80,000 (estimate) | 138,356 (P7 synthesis) | reported |
-| Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 62.1% | met at floorplan |
+| Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 63.0% (P16, `make check-floorplan`) | met at floorplan |
 | North pin order | vertex, record, bin-list | checked by `make check-floorplan` | met |
-| SLVT share | at most 32% | 7.3% of placed cells (commit 9650cb1, placed) | met at placement |
-| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 232; shift test passes (`make scan-shift`) | met |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (measured on a copy of commit 0967b11 without the FIFO assertion) | met, not yet in CI |
-| Static IR drop | at most 2% per rail | passes in S1 | met in S1 |
-| LVS, antennas, power grid, routing, clock tree, equivalence, RTL registers, constraints | sign-off checks | pass in S1 | met in S1 |
-| DRC, gate-level simulation | sign-off checks | not yet reported by S1 when this was written | open |
-| Crossings, structure, electrical | sign-off checks | open in S1, see `signoff/pending` | open |
+| SLVT share | at most 32% | 5.8% of placed cells (P16, `make check-floorplan`) | met at placement |
+| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (P16); shift test passes (`make scan-shift`) | met |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S2, and CI) | met |
+| Static IR drop | at most 2% per rail | passes in S2 | met |
+| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, power, gate-level simulation, bench, macros, constraints | sign-off checks | pass in S2 | met |
+| DRC | sign-off check | passes in S2 on the 111 windows that the deck drew of 551 | met on those windows |
 
 ## Using the repository
 
@@ -54,17 +57,20 @@ versions. The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and goal checks
-beside the layout flow through detailed routing, and then the early sign-off
+It runs the sign-off command's lock, design, bench, mutant, coverage and goal
+checks beside the layout flow through detailed routing, and then the early sign-off
 checks on the placed design, the project's own checks of the floorplan,
 scan chains, SLVT share, clock tree, four-state reset and routed timing (each
 also shown failing on a bad input), and the equivalence check of the routed
-netlist against the RTL. It took 19 minutes on 15 cores for commit 9650cb1.
+netlist against the RTL. It took 20 minutes on 15 cores for commit 5faa409,
+whose flow gave the same clock tree figures as run P16.
 
 `make signoff` rebuilds the layout to GDS and its hand-off views, runs the
-whole sign-off in both modes and the project's checks. The sign-off command
-alone ran for more than 2 h 45 min with two cores and about 20 GB (S1), and
-it runs outside CI.
+whole sign-off in both modes and the project's checks
+(`make signoff SIGNOFF_ARGS=--record` also writes the figures to
+`runs/signoff.csv`). The sign-off command alone took 2 h 18 min with three cores
+and at most about 31 GB (S2), and it runs outside CI. The project's checks that
+follow it in `make signoff` passed after S2.
 
 | Target | Result |
 | --- | --- |
@@ -98,11 +104,14 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` lists every known miss with its figure and cause. The main
-ones are the uneven replay order (AR-1), the cell count against the estimate
-and the sign-off machine's size (138,356 synthesized cells, where the machine
-is rated for about 110,000; S1 ran at two cores in about 20 GB, and had not
-finished when this was written),
-the crossings that S1 found unlisted, and the electrical and hold misses of
-S1 that P14 addresses but that no sign-off run has judged yet. RTL freeze is
-not declared.
+`signoff/pending` lists every known miss with its figure and cause. After S2
+the sign-off misses are the slew of 27 pins behind setup-repair buffers at the
+slow corner (electrical) and the goal of AR-1. Beside them stand the uneven replay order (AR-1, 716 cycles
+against 620), and the cell count against the estimate (138,356 synthesized
+cells at two lanes against 80,000, while the sign-off machine is rated for
+about 110,000; S2 fitted at three cores). The routed clock skew (33.5 ps
+against 30) is read by hand and has no check of its own yet; a
+threshold-voltage swap of eight leaf buffers, tried by hand on P16's routed
+database, brought it to 27.8 ps and is the next ECO stage. The hand-off
+netlist joins the scan outputs to their nets by `assign` statements, since
+those nets keep the names the scan stitch gave them.
