@@ -39,7 +39,7 @@ and the run table in `runs/runs.rst`) unless a row says otherwise.
 | Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | met |
 | First bin-list word after scatter end | at most 5 cycles | 5 | met |
 | Synthesized cells, two lanes | about 80,000 (estimate) | 138,356 (P7 synthesis) | reported |
-| Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 63.0% (P16, `make check-floorplan`) | met at floorplan |
+| Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 63.0% (P16, `make check-floorplan`, which allows 3 points either way); `flow/outline.mk` was not derived again for the RTL of d463d61, and stays fixed from the freeze on | met at floorplan |
 | North pin order | vertex, record, bin-list | checked by `make check-floorplan` | met |
 | SLVT share | at most 32% | 5.8% of placed cells (P16, `make check-floorplan`) | met at placement |
 | Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (P16); shift test passes (`make scan-shift`) | met |
@@ -62,8 +62,8 @@ checks beside the layout flow through detailed routing, and then the early sign-
 checks on the placed design, the project's own checks of the floorplan,
 scan chains, SLVT share, clock tree, four-state reset and routed timing (each
 also shown failing on a bad input), and the equivalence check of the routed
-netlist against the RTL. It took 20 minutes on 15 cores for commit 5faa409,
-whose flow gave the same clock tree figures as run P16.
+netlist against the RTL. It took 16 minutes on 15 cores for commit a91c76c
+(20 for 5faa409), whose flow gave the same clock tree figures as run P16.
 
 `make signoff` rebuilds the layout to GDS and its hand-off views, runs the
 whole sign-off in both modes and the project's checks
