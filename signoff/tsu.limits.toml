@@ -91,3 +91,8 @@ min = 4.0
 [[goal]]
 figure = "bench_binlist_first_word_cycles"
 max = 5
+
+# outline frozen at rtl freeze: 3:2 die of 280.638 x 187.920 um, long edge north, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52738
