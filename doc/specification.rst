@@ -64,6 +64,14 @@ stream's peak rate. The lane count ``NUM_LANES`` (1 to 3, default 2) is the
 block's sizing parameter. All lanes have the same depth, so their outputs
 appear in input order and at most one a cycle.
 
+One lane would bring the cell count nearest the plan's estimate (about
+134,000 cells against 154,000 for two lanes in the first synthesis, run P1),
+but it accepts 256 primitives in no fewer than 512 cycles, and with the scan
+and a scatter of at least 256 cycles behind that a batch cannot complete
+within 620 cycles. Two lanes are therefore the smallest count that meets the
+batch figure, and the block is built and signed off with two. Its synthesized
+cell count is reported as it comes, against the estimate of 80,000.
+
 The front of a lane computes the bounding box, the edge coefficients and the
 signed area, and makes the early-reject decision. The decision leaves the
 front at once, together with the survivor's tile box. The batch controller

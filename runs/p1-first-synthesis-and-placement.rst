@@ -31,9 +31,13 @@ swap, tree and repair):
 
 The flat netlist held 151,776 cells, 32,063 of them registers and 27,105
 inverters. The kit's scan flops have only an inverted output, so nearly every
-register costs an inverter. Two lanes come nearer the 80,000, so
-``NUM_LANES`` stays 2. Both counts are far over the estimate, and the binning
-side is the main overrun.
+register costs an inverter. One lane would come nearest the 80,000 (about
+134,000 cells in this count, the total less one lane's 20,214), and three
+lanes lie furthest from it. ``NUM_LANES`` stays 2 all the same, because a
+lane accepts a primitive every second cycle: one lane takes at least 512
+cycles to accept a batch of 256 primitives, which with the scan and the
+scatter behind it cannot meet the batch figure of 620 cycles. All three counts
+are far over the estimate, and the binning side is the main overrun.
 
 Placement
 =========

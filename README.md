@@ -38,7 +38,7 @@ and the run table in `runs/runs.rst`) unless a row says otherwise.
 | Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 | open |
 | Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | met |
 | First bin-list word after scatter end | at most 5 cycles | 5 | met |
-| Synthesized cells, two lanes | about 80,000 (estimate) | 138,356 (P7 synthesis) | reported |
+| Synthesized cells, two lanes | about 80,000 (estimate) | 144,050 (S2, sign-off's synthesis of d463d61) | reported |
 | Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 63.0% (P16, `make check-floorplan`, which allows 3 points either way); `flow/outline.mk` was not derived again for the RTL of d463d61, and stays fixed from the freeze on | met at floorplan |
 | North pin order | vertex, record, bin-list | checked by `make check-floorplan` | met |
 | SLVT share | at most 32% | 5.8% of placed cells (P16, `make check-floorplan`) | met at placement |
@@ -107,9 +107,13 @@ inputs changes.
 `signoff/pending` lists every known miss with its figure and cause. After S2
 the sign-off misses are the slew of 27 pins behind setup-repair buffers at the
 slow corner (electrical) and the goal of AR-1. Beside them stand the uneven replay order (AR-1, 716 cycles
-against 620), and the cell count against the estimate (138,356 synthesized
+against 620), and the cell count against the estimate (144,050 synthesized
 cells at two lanes against 80,000, while the sign-off machine is rated for
-about 110,000; S2 fitted at three cores). The routed clock skew (33.5 ps
+about 110,000; S2 fitted at three cores). One lane would come nearer the
+estimate (about 134,000 against 154,000 in the count of run P1), but it
+accepts a batch of 256 primitives in no fewer than 512 cycles and so cannot
+meet the batch figure of 620 cycles; two lanes stay (specification, section
+Units and data flow). The routed clock skew (33.5 ps
 against 30) is read by hand and has no check of its own yet; a
 threshold-voltage swap of eight leaf buffers, tried by hand on P16's routed
 database, brought it to 27.8 ps and is the next ECO stage. The hand-off
