@@ -168,18 +168,75 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.gds $(FLOW_DIR)/export/final.gds
 	touch $@
 
-# hand-off views of the final layout: LEF, netlist, SDC, and Liberty and SPEF at each corner in its own session
+# hand-off views of the final layout: LEF, netlist, GDS, the SDC of each mode, Liberty and SPEF at each corner,
+# and the pin order; one mode and corner a session, the functional ones first, since they extract the wires
 VIEWS_DIR = $(FLOW_DIR)/export/views
-.PHONY: views
-views: $(STAMPS)/final.done
-	for corner in slow fast; do \
-	  libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
-	  CORNER_NAME=$$corner LIBS="$$libs" ODB=$(RESULTS)/6_final.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
-	    RCX_RULES=$(RCX_RULES) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(PNR_RUN) flow/scripts/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+REPORTS_DIR = $(FLOW_DIR)/export/reports
+VIEWS_WORK = $(BUILD)/views_work
+VIEW_MODES = func shift
+VIEW_SETTINGS = ODB=$(RESULTS)/6_final.odb LAYER_RC=flow/scripts/layers.tcl RCX_RULES=$(RCX_RULES) \
+  PORT_BUDGETS=constraints/tsu_common.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_WORK) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# static drop at the typical corner, from the instance power of the last sign-off's workload where that
+# is newer than the layout
+TYPICAL_LIBS = $(call corner_libs,TT)
+TYPICAL_VOLTS = 0.70
+POWER_TABLE ?= $(BUILD)/signoff-full/power/instances.tsv
+PINS_FILE = $(FLOW_DIR)/export/pins.tsv
+.PHONY: views pin-order pin-order-fails
+views: $(STAMPS)/final.done $(PINS_FILE)
+	rm -rf $(VIEWS_DIR) $(REPORTS_DIR) $(VIEWS_WORK)
+	mkdir -p $(REPORTS_DIR)
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	    MODE=$$mode CORNER_NAME=$$corner LIBS="$$libs" SDC=constraints/tsu_$$mode.sdc $(VIEW_SETTINGS) \
+	      $(PNR_RUN) flow/scripts/views.tcl > $(BUILD)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(FLOW_DIR)/export/final.gds $(VIEWS_DIR)/tsu.gds
-	ls -l $(VIEWS_DIR)
+	@if grep -n '^\s*assign\b' $(VIEWS_DIR)/tsu.v; then echo "views: the netlist joins ports by assign"; exit 1; fi
+	LEFS='$(KIT_LEFS)' LIBS='$(SLOW_LIBS)' NETLIST=$(VIEWS_DIR)/tsu.v SPEF=$(VIEWS_DIR)/tsu_slow.spef \
+	  $(PNR_RUN) flow/scripts/views_read.tcl > $(BUILD)/views_read.log 2>&1 || { tail -20 $(BUILD)/views_read.log; exit 1; }
+	grep '^views_read' $(BUILD)/views_read.log
+	{ echo "timing of $(RESULTS)/6_final.odb on wires extracted by $(notdir $(RCX_RULES)), in ps"; echo; \
+	  printf '%-5s %-6s %-5s %7s  %s\n' mode corner check ps where; \
+	  for mode in $(VIEW_MODES); do for corner in slow fast; do grep -E '^\S+ +\S+ +\S+ +[-+]?[0-9]' $(VIEWS_WORK)/timing_$${mode}_$$corner.txt; done; done; \
+	  echo; echo "port groups: worst slack of each group's ports against the group's budget outside the block"; \
+	  printf '%-5s %-6s %-5s %-3s %6s  %-24s  %-24s  %s\n' mode corner clock dir budget "setup (port)" "hold (port)" ports; \
+	  for mode in $(VIEW_MODES); do for corner in slow fast; do grep -vE '^\S+ +\S+ +\S+ +[-+]?[0-9]' $(VIEWS_WORK)/timing_$${mode}_$$corner.txt; done; done; \
+	} > $(REPORTS_DIR)/timing.txt
+	table=; [ $(POWER_TABLE) -nt $(RESULTS)/6_final.odb ] && table=$(POWER_TABLE); \
+	LIBS='$(TYPICAL_LIBS)' POWER_TABLE="$$table" MACRO_POWER=signoff/tsu.limits.toml SUPPLY_VOLTS=$(TYPICAL_VOLTS) SDC=$(FUNC_SDC) \
+	  SPEF=$(VIEWS_DIR)/tsu_slow.spef REPORT=$(REPORTS_DIR)/ir.txt $(VIEW_SETTINGS) \
+	  $(PNR_RUN) flow/scripts/ir_report.tcl > $(BUILD)/views_ir.log 2>&1 || { tail -20 $(BUILD)/views_ir.log; exit 1; }
+	python3 scripts/pin_order.py --pins $(PINS_FILE) --out $(VIEWS_DIR)/tsu_pin_order.rst
+	cat $(REPORTS_DIR)/timing.txt $(REPORTS_DIR)/ir.txt
+	ls -l $(VIEWS_DIR) $(REPORTS_DIR)
+
+$(PINS_FILE): $(STAMPS)/final.done flow/scripts/pins.tcl
+	ODB=$(RESULTS)/6_final.odb PINS=$@ $(PNR_RUN) flow/scripts/pins.tcl > $(BUILD)/pins.log 2>&1
+
+# the pin order document from the final layout
+pin-order: $(PINS_FILE)
+	python3 scripts/pin_order.py --pins $(PINS_FILE) --out doc/pin_order.rst
+
+# the order check on a copy of the pins with the last vertex pin and the first record pin swapped, and
+# one south pin moved to M4
+pin-order-fails: $(PINS_FILE)
+	rm -rf $(BUILD)/pin_order_wrong && mkdir -p $(BUILD)/pin_order_wrong
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "s_vtx_tlast") a = $$4 FS $$6; if ($$1 == "m_rec_tdata[0]") b = $$4 FS $$6; next } \
+	  $$1 == "s_vtx_tlast" { split(b, x, FS); $$4 = x[1]; $$6 = x[2] } \
+	  $$1 == "m_rec_tdata[0]" { split(a, x, FS); $$4 = x[1]; $$6 = x[2] } \
+	  $$1 == "hresp" { $$3 = "M4" } { print }' $(PINS_FILE) $(PINS_FILE) > $(BUILD)/pin_order_wrong/pins.tsv
+	! python3 scripts/pin_order.py --pins $(BUILD)/pin_order_wrong/pins.tsv --out $(BUILD)/pin_order_wrong/pin_order.rst \
+	  > $(BUILD)/pin_order_wrong/pin_order.log 2>&1
+	cat $(BUILD)/pin_order_wrong/pin_order.log
+	grep -q '^FAIL north: .* pin 259 from the west is m_rec_tdata\[0\], not s_vtx_tlast' $(BUILD)/pin_order_wrong/pin_order.log
+	grep -q '^FAIL layers: 1 pins off M5' $(BUILD)/pin_order_wrong/pin_order.log
+	grep -q '^pin_order: FAIL' $(BUILD)/pin_order_wrong/pin_order.log
+	test ! -e $(BUILD)/pin_order_wrong/pin_order.rst
 
 # pictures
 .PHONY: picture

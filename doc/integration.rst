@@ -1,109 +1,268 @@
-===================
-Integration notes
-===================
+========================
+Stolzite-TSU integration
+========================
 
-Stolzite-TSU is delivered as one flat ASAP7 hard macro. The geometry bridge
-abuts its north edge, and the fabric's AHB-Lite, clocks, resets and scan
-reach it from the south. This page gives what the chip needs to place, supply,
-clock and time the macro. Ports and registers are specified in the
-Stolzite-TSU interface document.
+Stolzite-TSU is delivered as one flat ASAP7 hard macro with 14 SRAM macros
+inside. The geometry bridge abuts its north edge, and the fabric's AHB-Lite,
+clocks, resets and scan reach it from the south. This manual gives what the
+chip needs to place, supply, clock, time and test the block. Ports and
+registers are specified in the Stolzite-TSU interface document, and every pin
+with its position in the Stolzite-TSU pin order document.
 
-State of the views
-==================
+Figures name the run that made them: the layout of run P16 and its sign-off
+run S2 (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
+the hand-off views and reports that ``make views`` writes from P16's layout.
+The block is not signed off; its open items are listed at the end.
 
-The layout is routed and streamed. ``make views`` writes the hand-off views
-of the final layout into ``build/flow/export/views``: the abstract LEF, the
-netlist, the GDS merged with the kit's cells, the constraints as the layout
-read them, and Liberty timing models and SPEF at the slow and fast corners,
-each corner in a session of its own. The timing models are written without
-the input driver of the block's constraints, so that the chip's own drivers
-are not counted twice. The outline and pin order below are those of run P16
-and are fixed at RTL freeze. The block is not signed off, and
-``signoff/pending`` lists its open items.
+The memories come with typical-only timing and power models, derated by 10%
+in every corner. Figures that rest on them are marked (est.).
 
-Outline and pins
-================
+Views
+=====
+
+``make views`` writes the views into ``build/flow/export/views`` and the
+reports into ``build/flow/export/reports``. The timing views are written one
+corner to a session, so that no corner's delays stand in for another's.
+
+.. table:: Hand-off views
+
+   ======================  ==========================================================
+   File                    Contents
+   ======================  ==========================================================
+   ``tsu.gds``             layout merged with the kit's cells; the memories are
+                           empty, as the kit ships them
+   ``tsu.lef``             abstract: outline, pins, and obstructions on M1 to M9
+   ``tsu.v``               final netlist without taps, fill and decaps, every port
+                           on a net of its own name (no ``assign``)
+   ``tsu_slow.lib``,       timing models of the ``func`` mode at the slow and fast
+   ``tsu_fast.lib``        corners
+   ``tsu_slow.spef``,      extracted parasitics of the netlist's nets at each corner
+   ``tsu_fast.spef``
+   ``tsu_func.sdc``,       constraints of each mode as the views were written from
+   ``tsu_shift.sdc``       them
+   ``tsu_pin_order.rst``   the pin order, checked against this manual and the
+                           specification
+   ======================  ==========================================================
+
+The timing models and the written constraints leave out the input driver that
+the block's own constraints assume, so that the chip's drivers are not counted
+twice. Every port arc of the models begins or ends at a flop. No path runs
+from an input into a memory or from a memory to an output, so no arc of the
+models passes through a memory. The block is flat, so timing across a
+hierarchy does not apply: its constraints name ports and leaf pins only, and
+the chip can time it either from the models or flat from ``tsu.v`` and the
+SPEF.
+
+``reports/timing.txt`` holds the worst setup and hold of each mode and corner
+on extracted wires, the mean clock insertion delays, and the slack of every
+port group against its budget. ``reports/ir.txt`` holds the static IR drop of
+each rail.
+
+Placement
+=========
 
 .. table:: Outline of run P16
 
-   ===============  ======================================
-   Item             Value
-   ===============  ======================================
-   core             278.48 x 185.76 um, 3:2, long edge north
-   die              280.64 x 187.92 um
-   core offset      1.08 um on every side
-   routing layers   M1 to M7 for signals
-   power layers     M8 and M9, pins on the M9 straps
-   ===============  ======================================
+   ==============  =============================================
+   Item            Value
+   ==============  =============================================
+   die             280.638 x 187.920 um (52,737.5 um2)
+   core            278.478 x 185.760 um, 1.08 um inside the die
+   orientation     R0 only, long edge north
+   signal pins     M5, on the north and south edges
+   supply pins     M9 straps across the core
+   ==============  =============================================
 
-The north edge carries the three streams in the bridge's order, west to east:
-vertex, record, bin-list. Each bus has bit 0 at its west end, and the control
-signals of a stream follow its data bits. The pins are on M5, spread evenly
-over the stretch of the edge above the stream's own logic (the record pins
-over the record FIFO's two macro pairs). The south edge carries AHB-Lite,
-``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out`` at a 0.6 um pitch.
+Place the block in R0. A mirror about the vertical axis reverses the stream
+order along the north edge, and any other orientation moves the streams off
+the bridge's side.
 
-Clocks and resets
-=================
+The north edge carries 856 stream pins in the bridge's order (vertex, record,
+bin-list), each stream over the stretch of the edge above its own logic,
+each bus with bit 0 westmost and the control signals of a stream after its
+data bits. The south edge carries the 126 scan, clock, reset and AHB-Lite
+pins at a pitch of 0.6 um, from x = 102.8 to 177.8 um. The east and west
+edges have no pins.
 
-.. table:: Clocks
+Halos and keep-outs
+===================
 
-   ========  ==========  ==========================================
-   Port      Period      Notes
-   ========  ==========  ==========================================
-   ``clk``   677.9 ps    datapath and every macro
-   ``hclk``  2.5 ns      AHB-Lite, asynchronous to ``clk``
-   ========  ==========  ==========================================
+The block's own cells stay 1.08 um inside its outline. Keep the chip's cells
+and blocks 2 um off the outline on every side, the halo that the block keeps
+around its own memories, and let the bridge's pins meet the north pins
+straight on M5.
 
-In scan shift both ports carry a 10 ns clock. ``rst_n`` is asynchronous and
-must stay low for at least 10 ns. ``hresetn`` must be released on ``hclk``,
-as AHB requires, and stay low for at least two ``hclk`` cycles.
-
-Port timing
-===========
-
-The budgets are counted from the mean clock arrival at the macro's registers.
-Every stream input goes straight into a flop and every output comes from one.
-
-.. table:: Port budgets outside the macro
-
-   ================  ===========  =================
-   Interface         Clock        Input and output
-   ================  ===========  =================
-   vertex stream     ``clk``      270 ps
-   record stream     ``clk``      310 ps
-   bin-list stream   ``clk``      240 ps
-   AHB-Lite          ``hclk``     1.1 ns
-   ================  ===========  =================
-
-Every input is specified with a ``BUFx4_ASAP7_75t_R`` driver and every output
-with a load of 4 fF.
-
-Clock tree
-==========
-
-The ``clk`` tree inside the macro has an insertion delay of 287 to 309 ps at
-the slow corner (mean 300 ps) and ``hclk`` one of 151 to 157 ps, from run
-P16 after the tree, with estimated wires. On the routed database with
-extracted wires the ``clk`` registers see 262 to 295 ps (mean 284 ps) and
-the ``hclk`` registers 146 to 152 ps. The chip's clock tree should reach
-the macro's clock pins that much earlier than its own registers, and the
-timing models in the hand-off views carry the routed figures. The port
-registers lie within 12 ps of the mean arrival, routed.
-
-Scan
-====
-
-The macro has 16 scan chains in ``clk`` of 1,943 or 1,944 flops and one in
-``hclk`` of 233 flops (run P16). Each flop inverts, so a chain of odd length
-returns the complement of its input. ``scan_en`` selects shift, and
-``test_mode`` passes ``rst_n`` to the registers directly. Shift runs at
-100 MHz on both clocks.
+The abstract obstructs the layers in detail rather than as a whole, so a
+router could find gaps over the block. Put a routing blockage over the
+outline on M1 to M7, which the block fills from 49% (M7) to 94% (M2). On M8
+and M9 the block holds only its straps, 19% of each layer, and the chip may
+route there between them.
 
 Power
 =====
 
-Static IR drop inside the macro is limited to 2% of each rail, measured from
-its M9 pins. The SoC's own drop above the pins adds to it and is the SoC's
-budget. Each SRAM macro is assumed to draw 1.5 mW beyond its Liberty power.
+The block has one supply, ``VDD``, and one ground, ``VSS``, both at the
+kit's 0.7 V. Their pins are 13 straps each on M9, 1.6 um wide, running from
+y = 1.071 to 186.849 um on a pitch of 21.6 um. ``VDD`` straps start at
+x = 8.88 um and ``VSS`` straps at x = 6.28 um, so each pair stands 1 um
+apart. The chip's grid must reach every strap, either through V9 from the
+layer above or by M9 straps laid on them.
+
+.. table:: Layers
+
+   =====  =======================================  =======================
+   Layer  Use in the block                         Chip over the block
+   =====  =======================================  =======================
+   M1     rail followpins                          blocked
+   M2     signals, rail followpins                 blocked
+   M3     signals                                  blocked
+   M4     signals, memory supply pins              blocked
+   M5     signals, pins, straps on a 5.4 um pitch  blocked
+   M6     signals, straps on a 5.4 um pitch        blocked
+   M7     signals, straps on a 21.6 um pitch       blocked
+   M8     straps on a 21.6 um pitch                free between the straps
+   M9     supply pins on a 21.6 um pitch           free between the straps
+   =====  =======================================  =======================
+
+.. table:: Power and static IR drop at the typical corner
+
+   ===========================  ====================================  ===================
+   Figure                       Value                                 Source
+   ===========================  ====================================  ===================
+   power (est.)                 119.2 mW                              S2
+   of which memories (est.)     50.5 mW, with 1.5 mW assumed for      S2
+                                each beyond its Liberty power
+   internal, switching,         71.8, 24.4, 2.0 mW                    S2
+   leakage
+   IR drop, limit               2% of the supply on each rail, from   specification
+                                the block's M9 pins
+   IR drop (est.)               1.26% (8.8 mV)                        S2
+   IR drop by rail (est.)       ``VDD`` 1.31% (9.2 mV), ``VSS``       P16 with S2's power
+                                1.49% (10.4 mV), both at the ``clk``
+                                tree's buffer ``clkbuf_2_3__f_clk``
+                                (x 166.9, y 48.9 um)
+   ===========================  ====================================  ===================
+
+The power comes from the bench's ``workload`` run on the final netlist: 3,072
+triangles in 12 full batches of 256 survivors and 1,024 pairs, with no
+back-pressure on the outputs, over 2,865 ns with ``clk`` at 677.9 ps and
+``hclk`` at 2.5 ns. The drop is measured from the block's own M9 pins, and
+the chip's drop above them comes on top of it.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ========  ==========  ===========  ===========  ===================================
+   Port      Period      Setup        Hold         Insertion delay, mean at the
+                         uncertainty  uncertainty  registers (slow, typical, fast)
+   ========  ==========  ===========  ===========  ===================================
+   ``clk``   677.9 ps    20 ps        8 ps         265, 205, 173 ps
+   ``hclk``  2.5 ns      60 ps        60 ps        140, 105, 87 ps
+   ========  ==========  ===========  ===========  ===================================
+
+The insertion delays are those of S2. The timing models carry the delays of
+the views' own extraction, which read 253 ps for ``clk`` and 130 ps for
+``hclk`` at the slow corner (P16, ``make views``). ``clk`` drives the
+datapath and every memory, and ``hclk`` the AHB-Lite registers and the
+fabric side of the crossings. The two are asynchronous. The chip's tree
+should reach the block's clock pins earlier than its own registers by the
+insertion delay, so that the port budgets below hold. In scan shift both
+ports carry a 10 ns clock.
+
+Resets
+======
+
+.. table:: Resets
+
+   ===========  ============================  =====================================
+   Port         Timing at the pin             Minimum length
+   ===========  ============================  =====================================
+   ``rst_n``    asynchronous, active low      10 ns low
+   ``hresetn``  released on ``hclk``,         two ``hclk`` cycles low
+                active low
+   ===========  ============================  =====================================
+
+``rst_n`` passes a two-flop synchronizer in ``clk``. ``hresetn`` is timed as
+an AHB-Lite input. The Stolzite-TSU specification (section Resets) derives
+both lengths.
+
+Port budgets
+============
+
+Every stream input goes straight into a flop and every output comes from
+one. A budget is the time the chip may take outside the block, counted from
+the mean clock arrival at the block's registers, and the minimum outside is
+zero. The slack is that of the group's worst port on P16's extracted wires
+(``make views``).
+
+.. table:: Port budgets in the ``func`` mode
+
+   =====================================  ========  ======  ========================  =======================
+   Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
+   =====================================  ========  ======  ========================  =======================
+   vertex stream inputs                   ``clk``   270 ps  69.2 ps                   9.9 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  111.5 ps                  66.5 ps
+   ``m_rec_tready``                       ``clk``   310 ps  55.6 ps                   29.5 ps
+   record stream outputs                  ``clk``   310 ps  74.2 ps                   37.9 ps
+   ``m_bin_tready``                       ``clk``   240 ps  99.4 ps                   76.4 ps
+   bin-list stream outputs                ``clk``   240 ps  133.7 ps                  58.9 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  621.5 ps                  7.1 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  986.2 ps                  24.1 ps
+   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  150.3 ps                  13.8 ps
+   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,407.1 ps                7.4 ps
+   =====================================  ========  ======  ========================  =======================
+
+The scan ports keep 30% of their clock's period in ``func``, and 3 ns in the
+``shift`` mode, where the other ports keep the budgets above. Every input is
+assumed to be driven by a ``BUFx4_ASAP7_75t_R`` or stronger, and every output
+to drive at most 4 fF. ``rst_n`` is bounded to one ``clk`` period from the
+pin and has no hold check.
+
+Over the whole block S2 read a worst setup slack of 22.5 ps and a worst hold
+slack of 15.3 ps over both modes and all three corners. The views' own
+extraction reads 17.8 ps of setup at the slow corner and 7.1 ps of hold at
+the fast corner. Paths into and out of the memories have at least 62.7 ps of
+setup slack at the slow corner (est.).
+
+Scan
+====
+
+.. table:: Scan chains of run P16
+
+   =======  ========  ==============  =====================================
+   Chains   Clock     Flops a chain   Ports
+   =======  ========  ==============  =====================================
+   0 to 15  ``clk``   1,943 or 1,944  ``scan_in[15:0]``, ``scan_out[15:0]``
+   16       ``hclk``  233             ``scan_in[16]``, ``scan_out[16]``
+   =======  ========  ==============  =====================================
+
+``scan_en`` high selects shift, and opens every clock gate. ``test_mode``
+high passes ``rst_n`` to the registers directly, past its synchronizer, so
+that the tester controls the core reset. In shift both are high, in capture
+``test_mode`` stays high with ``scan_en`` low, and in functional use both
+are low. Shift runs at
+100 MHz on both clocks. Every chain flop takes its clock's rising edge, so no
+lockup latch is needed, and each scan flop inverts, so a chain of odd length
+returns the complement of its input. The order of every chain is written
+beside the placed netlist (``scan_chains.txt``).
+
+Open items
+==========
+
+``signoff/pending`` lists every open item with its figure and cause. After
+S2 they are:
+
+* Slew. 27 pins behind setup-repair buffers reach up to 0.410 ns at the slow
+  corner, against the library's 0.32 ns. A slew repair on the routed
+  database is the fix to come.
+* Clock skew on routed wires. 33.5 ps of ``clk`` skew against the 30 ps
+  target, read by hand on P16. A threshold-voltage swap of eight leaf
+  buffers, tried by hand, read 27.8 ps.
+* Uneven box-store order (AR-1). A full batch takes 716 cycles against 620.
+* Cell count. 144,050 synthesized cells at two lanes against the planned
+  80,000.
+
+The memories' timing and power remain estimates until characterized views
+replace the typical-only models.

@@ -79,7 +79,8 @@ follow it in `make signoff` passed after S2.
 | `make bench` | the eleven bench runs in the simulator |
 | `make synth`, `make outline` | the netlist, and the outline derived from it |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the layout stages, each saved, rerun when their inputs change |
-| `make views` | LEF, netlist, SDC, GDS, and Liberty and SPEF at the slow and fast corners |
+| `make views` | LEF, netlist, GDS, the SDC of each mode, Liberty and SPEF at the slow and fast corners, the pin order, and the timing and IR reports (`doc/integration.rst`) |
+| `make pin-order` | `doc/pin_order.rst` from the final layout, checked against the specified order (`make pin-order-fails` shows the check failing) |
 | `make loop-timing`, `make clock-report`, `make routed-gate` | scatter loop slack, clock tree figures, routed timing and router violations |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks |
@@ -92,7 +93,7 @@ inputs changes.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration, pin order, design review |
 | `rtl/` | the RTL, one module a file |
 | `model/` | the reference model and the vector generator |
 | `tests/` | the testbench, macro models and generated cases |
@@ -117,5 +118,5 @@ Units and data flow). The routed clock skew (33.5 ps
 against 30) is read by hand and has no check of its own yet; a
 threshold-voltage swap of eight leaf buffers, tried by hand on P16's routed
 database, brought it to 27.8 ps and is the next ECO stage. The hand-off
-netlist joins the scan outputs to their nets by `assign` statements, since
-those nets keep the names the scan stitch gave them.
+netlist names every port's net after its port, so it holds no `assign`
+statement, and `make views` fails on one.
