@@ -55,6 +55,7 @@
       "tests/models/fakeram7_64x256.sv",
       "tests/models/fakeram7_256x32.sv",
       "tests/models/fakeregfile_128x64.sv",
+      "tests/ICGx1_ASAP7_75t_R.sv",
       "tests/tsu_tb.sv"
     ],
     "inc": [],

@@ -144,3 +144,9 @@ reason = "status hold register, copied into hclk only when the synchronized requ
 [[goal]]
 figure = "bench_uneven_batch_cycles"
 max = 620
+
+# clock gates that the bench judges closed in idle windows (all but the status crossing's three and the
+# eight that stay open, listed in the testbench's description)
+[[goal]]
+figure = "bench_clock_gates_judged"
+min = 246

@@ -28,6 +28,20 @@ package tsu_probe_pkg;
     end
   endfunction
 
+  // clock gates by their place in the design, with the clock_cycle of the last edge each let through
+  string gate_name [$];
+  longint unsigned gate_last_open [$];
+
+  function automatic int register_clock_gate(string name);
+    gate_name.push_back(name);
+    gate_last_open.push_back(0);
+    return gate_name.size() - 1;
+  endfunction
+
+  function automatic void note_gate_open(int id);
+    gate_last_open[id] = clock_cycle;
+  endfunction
+
   function automatic void clear_writes();
     for (int m = 0; m < MEMORIES; m++) begin
       write_count[m] = 0;

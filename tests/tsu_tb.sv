@@ -29,6 +29,10 @@ module tsu_tb;
   // s_vtx_tready must stay low this many clk edges after rst_n rises (the first transfer lands after 13 to 18)
   localparam int READY_MIN_EDGES = 10;
 
+  // idle windows for the clock gates: cycles left for the logic to settle, then cycles judged
+  localparam int GATE_SETTLE = 30;
+  localparam int GATE_WINDOW = 50;
+
   localparam longint IDLE_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 4000000;
 
@@ -269,6 +273,231 @@ module tsu_tb;
     end
     return result;
   endfunction
+
+  // clock gates
+
+  // every unit of the specification's unit table that holds gates, as the design names its instance
+  localparam int UNITS = 9;
+  string unit_places [UNITS] = '{"u_vtx_in.", "g_lane[", "u_merge.", "u_rec_fifo.", "u_bin_ctrl.", "g_bank[", "u_bin_out.",
+                                 "u_regs.", "u_cdc."};
+
+  // status repeats continuously through the crossing, so its gates have no idle time to judge
+  localparam int STATUS_GATES = 3;
+  string status_places [STATUS_GATES] = '{"u_cdc.u_status_gate.", "u_cdc.u_status_hold_gate.", "u_cdc.u_copy_gate."};
+
+  // these stay open with their logic idle, so no window judges them: a lane's position valids shift whenever
+  // no stall holds the lane, and the read-out copies a bank's tile map while that bank's read-out table is free
+  localparam int OPEN_GATES = 3;
+  string open_places [OPEN_GATES] = '{"u_lane.g_gate[0].", "u_lane.g_gate[1].", "u_bin_out.g_used["};
+
+  // replay, scan, scatter, batch boundary and read-out of the banks, and the read-out unit, none of which has
+  // work before the first batch closes. The controller's replay gate also serves the parity state from the
+  // first admitted box on, so only the block-idle windows judge it.
+  localparam int BACK_GATES = 14;
+  string back_places [BACK_GATES] = '{"u_bank.u_replay_gate.", "u_bank.u_queue_gate.",
+                                      "u_bank.u_work_gate.", "u_bank.u_scan_gate.", "u_bank.u_pipe_gate.",
+                                      "u_list.u_write_gate.", "u_bank.u_ctl_gate.", "u_bank.u_rot_gate.", "u_bank.u_used_gate.",
+                                      "u_bank.u_stream_gate.", "u_bank.u_window_gate.", "u_bank.u_look_gate.",
+                                      "u_list.u_read_gate.", "u_bin_out."};
+
+  bit gates_sorted = 1'b0;
+  bit gates_absent = 1'b0;
+  string gate_place [];
+  bit gate_status [];
+  bit gate_open [];
+  bit gate_back [];
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the instance path below dut, with the escapes of a flat netlist taken out
+  function automatic string place_in_design(string path);
+    string place = "";
+    int start = -1;
+    for (int i = 0; i + 3 < path.len(); i++) begin
+      if (path.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    end
+    if (start < 0) begin
+      return "";
+    end
+    for (int i = start; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        place = {place, string'(path[i])};
+      end
+    end
+    return {place, "."};
+  endfunction
+
+  // sorts the registered gates once; a gate outside every unit, or a group with no gate, fails the run
+  function automatic bit sort_gates();
+    int count;
+    if (gates_sorted) begin
+      return 1'b1;
+    end
+    count = tsu_probe_pkg::gate_name.size();
+    // in a gate-level simulation the clock gates are the library's cells, which register nowhere; the figure
+    // below, which the sign-off goals require of the rtl bench, shows that the check ran there
+    if (count == 0) begin
+      if (!gates_absent) begin
+        $display("NOTE no clock gate registered with tsu_probe_pkg: the clock gates are not the bench's model, and none is judged");
+      end
+      gates_absent = 1'b1;
+      return 1'b0;
+    end
+    gate_place = new[count];
+    gate_status = new[count];
+    gate_open = new[count];
+    gate_back = new[count];
+    for (int g = 0; g < count; g++) begin
+      bit known = 1'b0;
+      gate_place[g] = place_in_design(tsu_probe_pkg::gate_name[g]);
+      foreach (unit_places[u]) begin
+        if (gate_place[g].substr(0, unit_places[u].len() - 1) == unit_places[u]) begin
+          known = 1'b1;
+        end
+      end
+      if (!known) begin
+        fail_now($sformatf("clock gate %s lies in no unit that the bench knows", tsu_probe_pkg::gate_name[g]));
+        return 1'b0;
+      end
+      gate_status[g] = 1'b0;
+      gate_open[g] = 1'b0;
+      gate_back[g] = 1'b0;
+      foreach (status_places[p]) begin
+        gate_status[g] |= contains(gate_place[g], status_places[p]);
+      end
+      foreach (open_places[p]) begin
+        gate_open[g] |= contains(gate_place[g], open_places[p]);
+      end
+      foreach (back_places[p]) begin
+        gate_back[g] |= contains(gate_place[g], back_places[p]);
+      end
+    end
+    foreach (unit_places[u]) begin
+      if (!gate_found(unit_places[u])) begin
+        fail_now($sformatf("no clock gate found in %s", unit_places[u]));
+        return 1'b0;
+      end
+    end
+    foreach (status_places[p]) begin
+      if (!gate_found(status_places[p])) begin
+        fail_now($sformatf("no clock gate found at %s", status_places[p]));
+        return 1'b0;
+      end
+    end
+    foreach (open_places[p]) begin
+      if (!gate_found(open_places[p])) begin
+        fail_now($sformatf("no clock gate found at %s", open_places[p]));
+        return 1'b0;
+      end
+    end
+    foreach (back_places[p]) begin
+      if (!gate_found(back_places[p])) begin
+        fail_now($sformatf("no clock gate found at %s", back_places[p]));
+        return 1'b0;
+      end
+    end
+    $display("NOTE %0d clock gates, %0d judged in idle windows, %0d on the status crossing, %0d that stay open",
+             count, count - gates_counted(gate_status) - gates_counted(gate_open), gates_counted(gate_status),
+             gates_counted(gate_open));
+    $display("FIGURE clock_gates_judged %0d", count - gates_counted(gate_status) - gates_counted(gate_open));
+    gates_sorted = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic int gates_counted(bit flags []);
+    int count = 0;
+    foreach (flags[g]) begin
+      count += flags[g];
+    end
+    return count;
+  endfunction
+
+  function automatic bit gate_found(string part);
+    foreach (gate_place[g]) begin
+      if (contains(gate_place[g], part)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // every judged gate must have stayed closed at each edge from cycle first on; called just after an edge
+  function automatic void gates_closed_since(longint unsigned first, bit back_only, string where);
+    int judged = 0;
+    if (!sort_gates()) begin
+      return;
+    end
+    if (now_cycle() <= first) begin
+      fail_now($sformatf("%s: the idle window from cycle %0d to %0d is empty", where, first, now_cycle()));
+      return;
+    end
+    foreach (gate_place[g]) begin
+      if (!gate_status[g] && !gate_open[g] && (gate_back[g] || !back_only)) begin
+        judged++;
+        if (tsu_probe_pkg::gate_last_open[g] >= first) begin
+          fail($sformatf("%s: clock gate %s open at cycle %0d, inside the idle window from cycle %0d to %0d",
+                         where, gate_place[g].substr(0, gate_place[g].len() - 2), tsu_probe_pkg::gate_last_open[g], first,
+                         now_cycle()));
+        end
+      end
+    end
+    if (judged == 0) begin
+      fail_now($sformatf("%s: no clock gate to judge", where));
+    end
+  endfunction
+
+  // the whole block with no stream, bus or reset activity; status alone keeps crossing
+  task automatic quiet_window(string where);
+    int beats = vtx_next;
+    int records = rec_next;
+    int words = bin_next;
+    int resets = core_resets;
+    int transfers = ahb_request_count;
+    longint unsigned first;
+    clk_cycles(GATE_SETTLE);
+    @(posedge clk);
+    first = now_cycle();
+    clk_cycles(GATE_WINDOW);
+    #(period_ns * 0.1);
+    if (vtx_next != beats || rec_next != records || bin_next != words || core_resets != resets ||
+        ahb_request_count != transfers || ahb_request_count != ahb_done_count || !rst_n || !hresetn || s_vtx_tvalid) begin
+      fail_now($sformatf("%s: the block was not idle in the window for its clock gates", where));
+      return;
+    end
+    gates_closed_since(first, 1'b0, {where, ", block idle"});
+  endtask
+
+  // from the first s_vtx_tready after reset until the acceptance of the first batch's last beat
+  task automatic first_batch_window();
+    int last_beat;
+    longint unsigned first;
+    if (record_batches < 1) begin
+      fail_now({"case ", case_name, " has no batch for the window before the first close"});
+      return;
+    end
+    last_beat = record_beat[batch_first_record[1] - 1];
+    do begin
+      @(posedge clk);
+    end while (s_vtx_tready !== 1'b1);
+    first = now_cycle();
+    wait (vtx_next > last_beat);
+    #(period_ns * 0.1);
+    if (accept_cycle[last_beat] != now_cycle()) begin
+      fail_now("the window before the first close lost its last beat's acceptance");
+      return;
+    end
+    gates_closed_since(first, 1'b1, "before the first batch closes");
+  endtask
 
   // case loading
 
@@ -1031,7 +1260,7 @@ module tsu_tb;
   task automatic check_status_body(string where);
     logic [31:0] value;
     bit open_batch;
-    clk_cycles(80);
+    quiet_window(where);
     open_batch = (record_batches != bin_batches);
     ahb_read(ADDR_STATUS, value);
     if (value[31:3] !== '0 || value[0] !== 1'b0 || value[1] !== 1'b1 || (!open_batch && value[2] !== 1'b0)) begin
@@ -1185,6 +1414,9 @@ module tsu_tb;
     vtx_junk = 1'b0;
     startup_reset(1'b0);
     tsu_probe_pkg::clear_writes();
+    fork
+      first_batch_window();
+    join_none
     full_pass("workload");
     if (!full_batches_only()) begin
       return;
@@ -1221,6 +1453,9 @@ module tsu_tb;
     vtx_junk = 1'b0;
     startup_reset(1'b0);
     tsu_probe_pkg::clear_writes();
+    fork
+      first_batch_window();
+    join_none
     full_pass(name);
     if (!record_beat_unique) begin
       fail({"case ", name, ": beat tags do not identify each record's beat"});
