@@ -44,6 +44,7 @@ cases:
 
 model:
 	python3 model/tsu_model.py --self-test
+	python3 model/replay_model.py --self-test
 
 # rtl bench in the simulator, one run a plusarg (TEST=name for one)
 BENCH_DIR = $(BUILD)/bench

@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=deadlock",
       "+test=random",
-      "+test=uneven"
+      "+test=uneven",
+      "+test=adverse"
     ]
   },
   "spec": "doc/specification.rst",

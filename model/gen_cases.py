@@ -5,6 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import replay_orders  # noqa: E402
 from tsu_model import (BANK_PAIRS, Config, Segment, decide, gradient_products, pack_beat,  # noqa: E402
                        pack_bin_word, reciprocal, round_half_even, run, signed_area, unpack_beat)
 
@@ -384,6 +385,19 @@ def uneven(rng):
     return stream.finish()
 
 
+def adverse(rng):
+    # the worst replay orders that the cycle model found, between all-bank batches
+    worst = replay_orders.WORST["present scheme"]
+    thin_first = replay_orders.thin_thick(rng, 60)
+    orders = [[four_pair_box(rng, "all") for _ in range(256)], worst, worst, thin_first, thin_first,
+              replay_orders.desync(rng), [four_pair_box(rng, "all") for _ in range(256)]]
+    stream = Stream(rng)
+    for boxes in orders:
+        for box in boxes:
+            stream.beat(boxed(rng, box))
+    return stream.finish()
+
+
 def backpressure(rng):
     stream = Stream(rng)
     for _ in range(3000):
@@ -646,6 +660,7 @@ RUNS = {
     "deadlock": (deadlock, 808),
     "random": (random_run, 909),
     "uneven": (uneven, 1010),
+    "adverse": (adverse, 1111),
 }
 
 
@@ -687,6 +702,8 @@ def check_run(name, segments, result):
         assert len(full) == len(result.batches) >= 8
     if name == "uneven":
         assert len(full) == len(result.batches) == 4
+    if name == "adverse":
+        assert len(full) == len(result.batches) == 7
     if name == "limits":
         assert {"bank", "count", "overflow", "tlast", "reject tlast", "flush"} <= reasons, reasons
         assert any(BANK_PAIRS in batch.pairs and len(batch.boxes) == 256 for batch in result.batches)

@@ -145,6 +145,11 @@ reason = "status hold register, copied into hclk only when the synchronized requ
 figure = "bench_uneven_batch_cycles"
 max = 620
 
+# the worst orders that the replay model's search found, between all-bank batches
+[[goal]]
+figure = "bench_adverse_batch_cycles"
+max = 620
+
 # clock gates that the bench judges closed in idle windows (all but the status crossing's three and the
 # eight that stay open, listed in the testbench's description)
 [[goal]]

@@ -1994,6 +1994,7 @@ module tsu_tb;
       "workload": run_workload();
       "batch": run_batch("batch");
       "uneven": run_batch("uneven");
+      "adverse": run_batch("adverse");
       "backpressure": run_backpressure();
       "reject": run_plain("reject", 1'b0);
       "limits": run_plain("limits", 1'b1);
