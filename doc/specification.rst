@@ -23,8 +23,10 @@ sign-off run called for (the fabric reset's way into ``clk``). At that commit
 the bench covers 99.92% of the RTL's lines and 99.80% of its branches, and CI
 runs the coverage check. From then on an RTL change needs a reason from a
 report, a review or a failing test, and the change's commit and run record
-name that reason. The open item AR-1 of the design review is such a reason
-when its fix comes.
+name that reason. The open item AR-1 of the design review would be such a
+reason. Its candidate fixes were judged on the cycle model of section Replay
+bandwidth, none met the batch figure for every order within the design's
+memories and cell budget, and so the RTL is unchanged.
 
 Units and data flow
 ===================
@@ -268,9 +270,12 @@ touch bit is set for it. The four pointers share the box store's one read port.
 Each cycle the word holding the lowest survivor number that some bank with
 queue space needs is read, and every bank waiting for a survivor in that word
 takes the boxes of the word that touch it into its queue. A bank asks for a
-word only while fewer than 20 pairs of work are queued, so that a bank with
-large boxes cannot hold the port while the others starve. A bank expands its
-own columns of each box row by row, one pair a cycle.
+word only while fewer than 24 pairs of work are queued, so that a bank with
+large boxes cannot hold the port while the others starve. The threshold is 24
+rather than 20 since the signals between the binning units were registered
+(run P3), which resized credits and queues for the added cycles. The queue
+holds 16 boxes.
+A bank expands its own columns of each box row by row, one pair a cycle.
 
 A pair (tile t, primitive n) writes byte n at byte offset O = offset[t] of the
 bank's bin-list memory for the batch's parity (word O[9:3], byte O[2:0]),
@@ -316,12 +321,67 @@ figure is at least the figure of the batch two before, plus that batch's
 bin-list words, less 256. The standard workload of four primitives a tile
 sends 256 words a batch and is not held back this way.
 
-Replay is limited by the box store's one read port. A batch whose pairs are
-spread evenly over the banks but unevenly over the box-store words, so that
-one bank needs a word almost every cycle while another's boxes lie in a
-different part of the store, makes the banks drift apart on the port and
-takes up to about 390 cycles of scatter. That case misses the batch figure
-and is an open item of the design review (AR-1).
+Replay bandwidth
+----------------
+
+Replay is limited by the box store's one read port, which gives two boxes a
+cycle, while each bank writes one pair a cycle. Where boxes hold one pair
+each, the four banks together need four boxes a cycle. A batch whose pairs are
+spread evenly over the banks but unevenly over the box-store words therefore
+misses the batch figure, and this is an open item of the design review
+(AR-1). The bench run ``uneven`` measures 716 cycles against 620.
+
+The cycle model of replay and scatter (``model/replay_model.py``) stands
+beside the reference model. It reproduces the bench's acceptance cycle,
+scatter start, scatter end and figure of every batch of the runs ``batch``
+and ``uneven`` exactly, and its self-test fails on a drift of more than two
+cycles. Each replay scheme below was searched on it with 23 constructed
+orders and 400 random evenly spread orders, each alone and twice between
+all-bank batches, and then by mutation from the worst orders
+(``replay_model.py --search``, run record R1 and the two after it). The bench
+run ``adverse`` holds the worst orders found for the present scheme and
+measures 743 cycles.
+
+.. table:: Worst batch figure found for each replay scheme
+
+   ===============================================  ========  ===========  =========
+   Scheme                                           Batch     Batches      After
+                                                    alone     in sequence  mutation
+   ===============================================  ========  ===========  =========
+   present: lowest word first, 16 boxes, 24 pairs   671       750          753
+   lowest word first, 32 boxes                      656       705          707
+   lowest word first, 64 boxes                      650       671          699
+   fewest queued pairs first, 16 boxes              670       816          817
+   fewest queued pairs first, 64 boxes              670       719          822
+   in-order sweep with rescue reads, 64 boxes       670       671          685
+   starving banks first, 64 boxes                   610       634          664
+   starving banks first, reads during counting,     542       584          617
+   64 boxes
+   own copy of the boxes in every bank, 20 boxes    542       563          563
+   ===============================================  ========  ===========  =========
+
+No scheme that starts reading at the close can meet the figure for every
+order. Take a batch whose first 240 survivors are one-pair boxes, 60 a bank
+over the first 120 words, and whose last 16 survivors are wide boxes that give
+each bank its other 196 pairs over the same tiles. A tile's list is in
+survivor order, so each bank writes its one-pair boxes first. The port
+delivers the 120 words of one-pair boxes no sooner than 120 cycles after the
+reads begin, whatever the arbitration and the queue depth, and each bank's
+196 wide pairs start only then. The scatter then takes at least
+120 + 196 cycles and the read latency, which is 590 cycles of batch figure
+alone and 647 behind another such batch in the model. Reads during counting
+avoid that bound, but the one-pair boxes of a bank then wait in its queue,
+and 64 boxes a bank (about 3,850 flops) still gave 617 cycles with no bound
+that covers every order.
+
+A copy of the boxes in every bank, four boxes a word in a
+``fakeregfile_128x64``, lets each bank read its own boxes at one word a
+cycle. With L = 4 cycles from a read to the first pair of its boxes, a queue
+of 4(L + 1) = 20 boxes keeps every bank writing one pair a cycle from its
+start to its last pair, which in the model gives 542 cycles for a batch alone
+and 563 behind others. It takes four memories more than the 14 of the
+requirements and drops the two box stores that they name, so it is not part
+of this design.
 
 Flow control
 ============

@@ -47,3 +47,24 @@ is not a figure of that stage.
    S2     0747cb1, run P16    sign-off    +22.5      0         +15.3   sign-off    sign-off   25,149        S2
                                                                        passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
+
+Runs R1 to R3 are searches on the cycle model of replay and scatter
+(``model/replay_model.py``), which reproduces the bench's batches exactly.
+Each gives the worst batch figure found for a replay scheme, in cycles,
+against the specification's 620.
+
+.. table:: Replay model runs
+
+   =====  ========================================  =====  ===========  =========  ==========
+   Run    Scheme                                    Alone  In sequence  Mutation   Record
+   =====  ========================================  =====  ===========  =========  ==========
+   R1     present (RTL of d463d61)                  671    750          753        R1
+   R1     lowest first, 64 boxes                    650    671          699        R1
+   R2     fewest queued first, 64 boxes             670    719          822        R2
+   R2     sweep and rescue, 64 boxes                670    671          685        R2
+   R2     starving banks first, 64 boxes            610    634          664        R2
+   R3     reads during counting, 64 boxes           542    584          617        R3
+   R3     own copy in every bank (outside the       542    563          563        R3
+          requirements)
+   =====  ========================================  =====  ===========  =========  ==========
+
