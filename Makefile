@@ -103,10 +103,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOW_SETTINGS = flow/config.mk flow/cells.mk flow/outline.mk flow/scripts/layers.tcl flow/scripts/export.tcl \
   tools/tools.mk $(SDC_FILES)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,plan.tcl io_pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
-ROUTE_SCRIPTS =
+PLACE_SCRIPTS = $(addprefix flow/scripts/,pre_place.tcl scan_stitch.tcl control_nets.tcl control_trees.tcl post_place.tcl)
+ROUTE_SCRIPTS = flow/scripts/pre_route.tcl
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts route eco final
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 
@@ -138,6 +138,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
@@ -152,14 +153,49 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(STAMPS)/cts.sha $(RESULTS)/4_cts.odb $(FLOW_SETTINGS) $(ROUTE_SCRIPTS))
 
+# the router's database with fill goes to the eco stage, which writes 5_route.odb
 $(STAMPS)/route.done: $(STAMPS)/route.sha
 	$(ORFS) clean_route clean_finish
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	touch $@
+
+# repairs on the routed database with extracted wires: slew and load with no port held constant, clock
+# skew, then setup and hold at both corners; changed nets are routed again, and the limits are reported
+# at each corner, each in its own session
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrical.tcl)
+ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5
+ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
+ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \
+  $(MACRO_LIB_COPIES)
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+  $(cell)_ASAP7_75t_$(vt)))
+ROUTED_SPEF = $(RESULTS)/5_route.spef
+ECO_DRC_REPORT = $(FLOW_DIR)/reports/asap7/$(TOP)/base/5_4_eco_drc.rpt
+
+$(STAMPS)/eco.sha: $(STAMPS)/route.done $(MACRO_LIB_COPIES) FORCE
+	$(call stamp,$(STAMPS)/route.sha $(RESULTS)/5_3_fillcell.odb $(FLOW_SETTINGS) $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_route.odb $(ROUTED_SPEF)
+	@mkdir -p $(dir $(ECO_LOG)) $(dir $(ECO_DRC_REPORT))
+	$(ECO_SETTINGS) SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(ECO_FAST_LIBS)' ODB=$(RESULTS)/5_3_fillcell.odb \
+	  ODB_OUT=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl RCX_RULES=$(RCX_RULES) \
+	  SPEF=$(ROUTED_SPEF) DRC_REPORT=$(ECO_DRC_REPORT) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) flow/scripts/eco_route.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
+	grep '^eco' $(ECO_LOG)
+	@for corner in SS TT FF; do \
+	  libs='$(SLOW_LIBS)'; [ $$corner = TT ] && libs='$(TYPICAL_LIBS)'; [ $$corner = FF ] && libs='$(FAST_LIBS)'; \
+	  CORNER_NAME=$$corner LIBS="$$libs" ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) \
+	    LAYER_RC=flow/scripts/layers.tcl SPEF=$(ROUTED_SPEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PNR_RUN) flow/scripts/electrical.tcl > $(ECO_LOG).$$corner 2>&1 || { tail -20 $(ECO_LOG).$$corner; exit 1; }; \
+	  grep -A30 '^electrical' $(ECO_LOG).$$corner | tee -a $(ECO_LOG); \
+	done
 	ODB=$(RESULTS)/5_route.odb NETLIST=$(FLOW_DIR)/export/routed.v $(PNR_RUN) flow/scripts/export.tcl
 	touch $@
 
-$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
-	$(call stamp,$(STAMPS)/route.sha $(RESULTS)/5_route.odb $(FLOW_SETTINGS))
+$(STAMPS)/final.sha: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(STAMPS)/eco.sha $(RESULTS)/5_route.odb $(FLOW_SETTINGS))
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(ORFS) clean_finish
@@ -249,7 +285,7 @@ doc/layout.png: $(STAMPS)/final.done flow/scripts/picture.tcl
 # equivalence of the routed netlist with the rtl
 EQUIV_DIR = $(BUILD)/equivalence
 .PHONY: equivalence
-equivalence: $(STAMPS)/route.done
+equivalence: $(STAMPS)/eco.done
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(TOP),$(EQUIV_DIR)/in/ref.v,$(RTL_FILES),$(TOP_PARAMETERS))
 	ODB=$(RESULTS)/5_route.odb NETLIST=$(EQUIV_DIR)/in/net.v DROP_PORTS=scan_out \
@@ -293,11 +329,25 @@ clock-report-fails: $(STAMPS)/cts.done
 	grep -q '^FAIL clk: skew' $(BUILD)/clock_report_spoiled.log
 	grep -q '^clock_report: FAIL' $(BUILD)/clock_report_spoiled.log
 
+# the same report on the routed database with the extracted wires of the slow corner
+.PHONY: clock-report-routed clock-report-routed-fails
+clock-report-routed: routed-timing
+	$(CLOCK_TARGETS) LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
+	  SPEF=$(BUILD)/routed_slow.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/scripts/clock_report.tcl \
+	  | tee $(BUILD)/clock_report_routed.log
+
+clock-report-routed-fails: routed-timing
+	! SPOIL=1 $(CLOCK_TARGETS) LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) \
+	  LAYER_RC=flow/scripts/layers.tcl SPEF=$(BUILD)/routed_slow.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) flow/scripts/clock_report.tcl > $(BUILD)/clock_report_routed_spoiled.log 2>&1
+	grep -q '^FAIL clk: skew' $(BUILD)/clock_report_routed_spoiled.log
+	grep -q '^clock_report: FAIL' $(BUILD)/clock_report_routed_spoiled.log
+
 # setup and hold of the routed design at each corner, one corner a session, and the gate on router
 # violations and negative slack that signoff/pending does not list
 RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 .PHONY: routed-timing routed-gate routed-gate-fails
-routed-timing: $(STAMPS)/route.done
+routed-timing: $(STAMPS)/eco.done
 	for corner in slow fast; do \
 	  libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
 	  CORNER_NAME=$$corner LIBS="$$libs" ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
@@ -308,7 +358,7 @@ routed-timing: $(STAMPS)/route.done
 	done
 
 routed-gate: routed-timing
-	PENDING=signoff/pending DRC_REPORT=$(FLOW_DIR)/reports/asap7/$(TOP)/base/5_route_drc.rpt \
+	PENDING=signoff/pending DRC_REPORT=$(ECO_DRC_REPORT) \
 	  TIMING_LOGS='$(BUILD)/routed_timing_slow.log $(BUILD)/routed_timing_fast.log' python3 scripts/routed_gate.py
 
 # the gate on a made-up router report and timing log with misses, against an empty list of open items
@@ -379,11 +429,11 @@ check-floorplan-slvt-fails: $(STAMPS)/place.done
 RESET_X_DIR = $(BUILD)/reset_x
 RESET_X_NETLIST = $(FLOW_DIR)/export/routed.v
 .PHONY: reset-x reset-x-fails
-reset-x: $(STAMPS)/route.done
+reset-x: $(STAMPS)/eco.done
 	python3 tests/reset_x/run.py --seed $(SEED) --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR) -- \
 	  $(call simulate_netlist,{files},{top},$(SEED))
 
-reset-x-fails: $(STAMPS)/route.done
+reset-x-fails: $(STAMPS)/eco.done
 	python3 tests/reset_x/run.py --fails --seed $(SEED) --netlist $(RESET_X_NETLIST) --out $(RESET_X_DIR)-fails -- \
 	  $(call simulate_netlist,{files},{top},$(SEED))
 
@@ -414,24 +464,31 @@ signoff: final views
 	status=0; \
 	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) --no-print-directory -j 1 -k clock-report scan-shift reset-x routed-gate check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k clock-report clock-report-routed scan-shift reset-x routed-gate check-floorplan \
+	  || status=1; \
 	exit $$status
 
 # sign-off
-.PHONY: signoff-ci signoff-early ci
+.PHONY: signoff-ci signoff-goals signoff-early ci
 signoff-ci:
-	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage,goals --out $(BUILD)/signoff-ci
+	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+# the goals need the outline's figures, which the placement check reads from the final layout
+signoff-goals: $(STAMPS)/final.done
+	signoff run signoff/tsu.toml --only bench,placement,goals --out $(BUILD)/signoff-goals
 
 signoff-early: $(STAMPS)/place.done
 	signoff run signoff/tsu.toml --early $(FLOW_DIR)/export/placed.def
 
 # the sign-off command's bench and mutant checks run beside the layout and its checks, each in turn
-FLOW_CHECKS = route placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
-  check-floorplan-scan-fails check-floorplan-slvt-fails scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails routed-gate routed-gate-fails \
+FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
+  check-floorplan-scan-fails check-floorplan-slvt-fails scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails \
+  clock-report-routed clock-report-routed-fails routed-gate routed-gate-fails \
   equivalence
 .PHONY: flow-checks
 ci: tools-check
 	$(MAKE) --no-print-directory -j 2 signoff-ci flow-checks
+	$(MAKE) --no-print-directory signoff-goals
 
 flow-checks:
 	$(MAKE) --no-print-directory -j 1 $(FLOW_CHECKS)

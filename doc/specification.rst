@@ -699,7 +699,9 @@ allows a tenth of the period (68 ps) and spends it on timing: run P15 came
 out at 30.3 ps after the tree, and run P16, with the limit, at 22.7 ps.
 
 ``make clock-report`` measures these figures on the layout after the clock
-tree and fails when one is missed.
+tree and fails when one is missed. ``make clock-report-routed`` measures them
+again on the routed layout with the extracted wires of the slow corner, and
+the whole sign-off fails with it.
 
 Timing
 ======

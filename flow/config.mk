@@ -34,6 +34,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/io_pins.tcl
 export PIN_LAYER = M5
 export SOUTH_PIN_PITCH_UM = 0.6
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+# scan_en and test_mode stay whole through global placement and get their trees from design repair
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_place.tcl
 # chains stitched by location once the cells have a place
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = $(RESULTS_DIR)/3_scan_chains.txt
@@ -54,6 +56,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # placement, with setup repair after detailed placement
 export PLACE_DENSITY = 0.68
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/control_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export MAX_ROUTING_LAYER = M7
 
@@ -66,15 +69,17 @@ export CTS_ARGS = -repair_clock_nets -sink_clustering_enable -sink_clustering_si
   -buf_list {$(CTS_BUF_LIST)} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-# repairs keep slack and slew in hand for the routed wires: in run P12 setup came out 1.2 ps short of the
-# estimates, in run P13 sign-off read 2.8 ps of hold missing where the estimate kept 10 ps, and the scan
+# repairs keep slack, slew and load in hand for the routed wires: in run P12 setup came out 1.2 ps short of
+# the estimates, in run P13 sign-off read 2.8 ps of hold missing where the estimate kept 10 ps, and the scan
 # enable's buffer tree reached 0.372 ns of slew against 0.32
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # runs

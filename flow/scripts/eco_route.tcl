@@ -1,0 +1,255 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(LAYER_RC)
+source [file join [file dirname [info script]] control_nets.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set control_ports [get_ports {scan_en test_mode}]
+
+# extracted wires, one set of rules for both corners
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+}
+
+# clk arrivals at the registers at the slow corner, as the clock report takes them
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == true"] {
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0} {
+      continue
+    }
+    if {[string match fake* [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
+      continue
+    }
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+proc worst_slack {corner check} {
+  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# limits are counted as sign-off counts them, with no port held constant
+proc limit_misses {} {
+  unset_case_analysis $::control_ports
+  set counts {}
+  foreach kind {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -digits 4 -no_line_splits -max_count 100000
+    lappend counts [llength [lsearch -all [split [sta::redirect_string_end] \n] *VIOLATED*]]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -digits 4 -no_line_splits
+  set worst [regexp -inline -line {^\S+\s+[-0-9.]+\s+[-0-9.]+.*$} [sta::redirect_string_end]]
+  set_case_analysis 0 $::control_ports
+  return [list {*}$counts [lindex $worst 0 0] [lindex $worst 0 2]]
+}
+
+# true while a limit or a slack margin is missed
+proc misses {} {
+  lassign [limit_misses] slews loads
+  set setup [expr {min([worst_slack slow max], [worst_slack fast max])}]
+  set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
+  return [expr {$slews + $loads > 0 || $setup < $::env(SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)}]
+}
+
+proc report_state {label} {
+  foreach corner {slow fast} {
+    puts [format "eco %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  lassign [limit_misses] slews loads pin slew
+  puts [format "eco %s: %d pins over their slew limit, %d over capacitance, worst slew %s ps at %s" \
+    $label $slews $loads $slew $pin]
+  set arrivals [clock_arrivals]
+  set early [lindex $arrivals 0 1]
+  set late [lindex $arrivals end 1]
+  puts [format "eco %s clk: %.1f to %.1f ps, skew %.1f ps" $label $early $late [expr {$late - $early}]]
+}
+
+# cells as they stand, to find what the repairs add, resize or move; a change of threshold voltage
+# keeps the footprint and the wires
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    dict set states [$inst getName] [list $master {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+proc control_trees {} {
+  set trees {}
+  foreach port {scan_en test_mode} {
+    set trees [dict merge $trees [control_tree $port]]
+  }
+  return $trees
+}
+
+# slew and load of the routed wires, with the constant lifted from the control nets; their trees are
+# open to this repair alone
+proc repair_limits {before} {
+  set block [ord::get_db_block]
+  set kept [dict filter [control_trees] script {cell net} {[$block findInst $cell] isDoNotTouch}]
+  if {[dict size $kept]} {
+    unset_dont_touch [get_cells [dict keys $kept]]
+    unset_dont_touch [get_nets [dict values $kept]]
+  }
+  unset_case_analysis $::control_ports
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 $::control_ports
+
+  set kept [dict filter [control_trees] script {cell net} {
+    expr {[dict exists $kept $cell] || ![dict exists $before $cell]}
+  }]
+  if {[dict size $kept]} {
+    set_dont_touch [get_cells [dict keys $kept]]
+    set_dont_touch [get_nets [dict values $kept]]
+  }
+}
+
+# clock skew: routing makes the small leaves under the root faster than the tree builder's estimate
+# made them, so the buffers of the earliest leaves go to a higher threshold voltage, which slows them
+# without moving a pin
+proc repair_skew {round} {
+  set target $::env(SKEW_TARGET_PS)
+  set next_vt {_SL _L _L _R}
+  set arrivals [clock_arrivals]
+  set late [lindex $arrivals end 1]
+  set floor [expr {$late - $target}]
+  set drivers {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival >= $floor} {
+      break
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_property $driver instance]
+    # a register behind a clock gate is slowed at the buffer ahead of the gate
+    if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]] \
+        -filter "direction == output"]
+      set cell [get_property $driver instance]
+    }
+    dict set drivers [get_full_name $cell] [get_property [get_property $cell liberty_cell] name]
+  }
+  set swapped 0
+  dict for {name master} $drivers {
+    if {![regexp {^BUF.*_ASAP7_75t(_SL|_L)$} $master -> vt]} {
+      continue
+    }
+    # a buffer whose registers come within 8 ps of the latest, about what one swap adds, stays as it is
+    set latest 0.0
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+    }
+    if {$latest > $late - 8.0} {
+      continue
+    }
+    set slower [regsub "${vt}\$" $master [dict get $next_vt $vt]]
+    replace_cell [get_cells $name] [get_lib_cells */$slower]
+    puts "eco skew round $round: $name $master -> $slower"
+    incr swapped
+  }
+  return $swapped
+}
+
+# a round repairs what the extracted wires show, then legalizes and routes what changed; the cells
+# that it adds are timed on estimated wires until the next extraction, so rounds go on while a limit
+# or a margin is missed
+extract
+report_state before
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  if {$round > 0 && ![misses]} {
+    break
+  }
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  repair_limits $before
+  while {[repair_skew $round]} {}
+
+  # setup and hold at both corners
+  foreach {check margin} [list max $::env(SETUP_MARGIN) min $::env(HOLD_MARGIN)] {
+    if {min([worst_slack slow $check], [worst_slack fast $check]) < $margin} {
+      if {$check eq "max"} {
+        repair_timing -setup -setup_margin $margin -skip_cell_moves
+      } else {
+        repair_timing -hold -hold_margin $margin -skip_cell_moves
+      }
+    }
+  }
+
+  # new and resized cells are legalized; every other cell keeps its place
+  set changed {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $before $name]} {
+      dict set changed $name 1
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      dict set changed $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net on a new, resized or moved cell are routed again
+  set touched {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: [dict size $changed] cells added or resized, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  extract
+  report_state "round $round"
+}
+
+puts "eco: $added cells added, rounds: $round"
+if {[misses]} {
+  puts "eco: a limit or margin is still missed"
+}
+write_db $::env(ODB_OUT)
