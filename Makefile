@@ -305,6 +305,13 @@ loop-timing: $(STAMPS)/place.done
 	LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/scripts/loop_timing.tcl | tee $(BUILD)/loop_timing.log
 
+# the same on the routed database with the extracted wires of the slow corner
+.PHONY: loop-timing-routed
+loop-timing-routed: routed-timing
+	LIBS='$(SLOW_LIBS)' ODB=$(RESULTS)/5_route.odb SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl \
+	  SPEF=$(BUILD)/routed_slow.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/scripts/loop_timing.tcl \
+	  | tee $(BUILD)/loop_timing_routed.log
+
 # supplies and macros of the placed design, and the same gate on a spoiled copy
 .PHONY: placed-gate placed-gate-fails
 placed-gate: $(STAMPS)/place.done
@@ -464,8 +471,8 @@ signoff: final views
 	status=0; \
 	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) --no-print-directory -j 1 -k clock-report clock-report-routed scan-shift reset-x routed-gate check-floorplan \
-	  || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k clock-report clock-report-routed loop-timing-routed scan-shift reset-x routed-gate \
+	  check-floorplan || status=1; \
 	exit $$status
 
 # sign-off

@@ -2,9 +2,18 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# placed: ideal clocks and estimated wires; routed: the built tree and the extracted wires
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(LAYER_RC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # scatter loop of each bank: one-hot register into the self-incrementing table entries,
 # and the table select into the write-address register

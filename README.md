@@ -81,7 +81,7 @@ follow it in `make signoff` passed after S2.
 | `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the layout stages, each saved, rerun when their inputs change; `eco` repairs slew, load, clock skew and timing on the routed database with extracted wires |
 | `make views` | LEF, netlist, GDS, the SDC of each mode, Liberty and SPEF at the slow and fast corners, the pin order, and the timing and IR reports (`doc/integration.rst`) |
 | `make pin-order` | `doc/pin_order.rst` from the final layout, checked against the specified order (`make pin-order-fails` shows the check failing) |
-| `make loop-timing`, `make clock-report`, `make clock-report-routed`, `make routed-gate` | scatter loop slack, clock tree figures after the tree and on routed, extracted wires, routed timing and router violations |
+| `make loop-timing`, `make loop-timing-routed`, `make clock-report`, `make clock-report-routed`, `make routed-gate` | scatter loop slack placed and routed, clock tree figures after the tree and on routed, extracted wires, routed timing and router violations |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks |
 | `make picture` | `doc/layout.png` from the final layout |
