@@ -713,3 +713,21 @@ split into stages to fit. After uncertainty the port budgets leave 348 ps
 (record), 388 ps (vertex) and 418 ps (bin-list) inside the block, so every
 stream port is registered at the boundary: inputs go straight into a flop,
 outputs come from one, and each ready input loads only a slice's enables.
+
+Scan enable and test mode reach every scan flop and clock gate. The
+functional constraints hold them constant, so timing repair sees no path
+through them and design repair no slew on them, and in run P16 the placer's
+own buffering left 27 scan-enable loads over the slew limit at the slow
+corner. Their nets are therefore kept whole through global placement, and
+design repair then builds their trees with the constant lifted (874 buffers
+of BUFx2 to BUFx10 on ``scan_en`` in run P17), which timing repair may not
+touch afterwards.
+
+The routed layout passes through an ECO stage with extracted wires before it
+is finished. It repairs slew and load at the slow corner with no port held
+constant, slows clock leaves that arrive more than 27 ps before the latest
+register by a threshold-voltage swap of their buffers, repairs setup and
+hold at both corners where a margin is missed, and routes the changed nets
+again. The stage reports slew and load at each corner in a session of its
+own, and ``make clock-report-routed`` holds the routed tree to the targets
+of section Clock tree.

@@ -46,6 +46,8 @@ is not a figure of that stage.
                                           extracted
    S2     0747cb1, run P16    sign-off    +22.5      0         +15.3   sign-off    sign-off   25,149        S2
                                                                        passed      passed
+   P17    cb1ab82             GDS         met,       0         met     none        0          24,960        P17
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R3 are searches on the cycle model of replay and scatter
