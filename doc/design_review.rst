@@ -8,7 +8,10 @@ only faults shown by a failing case. A second reading of the plan added
 SR-1 to SR-3. The change that made each count table its batch's offset table,
 kept one touch-map bit a box-store word and let a bank ask for boxes only
 below 20 queued pairs was reviewed the same way, which gave AR-1 to AR-4.
-Every fix below is part of the specification, and AR-1 is still open.
+After the cycle model of replay, the specification's treatment of the batch
+figure was read by one reader with only the requirements and the
+specification, which gave AR-5 to AR-9. Every fix below is part of the
+specification, and AR-1 and AR-5 are still open.
 
 .. table:: Review findings
 
@@ -91,6 +94,26 @@ Every fix below is part of the specification, and AR-1 is still open.
    AR-4   low       A one-survivor batch whose only tile is     The read-out finds the next non-empty       bench run ``deadlock``: one-
                     255 waits for a tile-by-tile walk.          tile from a tile map in one cycle and       triangle batches
                                                                 sends one word a cycle.
+   AR-5   medium    192 one-pair boxes in banks 1 to 3, each    None in the design; part of AR-1.           cycle model
+                    word touching two of them, then 64 one-row                                                  (``replay_orders.starved_bank``,
+                    boxes over columns 0 to 12. Banks 1 to 3                                                    seed 5): 629 cycles alone, 657
+                    always hold a lower word and have room, so                                                  in sequence; ``adverse`` holds
+                    bank 0 gets no word before word 96.                                                         worse orders (743)
+   AR-6   high      The bound of section Replay bandwidth was   The bound is stated with its assumptions    specification, section Replay
+                    said to rule out every scheme that reads    (lists filled forward, boxes in survivor    bandwidth
+                    from the close, but it gives 590 cycles     order, reads from the close), as 590
+                    for the batch alone, which meets 620.       cycles alone, and the escapes are named.
+   AR-7   medium    The batch figure had no stated start, end   Defined: from the acceptance of the         specification, section Replay
+                    or context, and the findings turn on it.    batch's first beat to its scatter end,      bandwidth; the bench measures it
+                                                                ``m_bin_tready`` high, alone or in          so
+                                                                sequence.
+   AR-8   medium    Two lanes were said to meet the batch       Two lanes are the smallest count that can   specification, section Units and
+                    figure while AR-1 misses it; reads during   meet it. A scheme enters the RTL only with  data flow and section Replay
+                    counting (617 found) were set aside with    a bound that covers every order.            bandwidth
+                    no stated rule.
+   AR-9   low       Queue space had no stated rule, and one-    The room rule is stated: free entries at    specification, section Replay
+                    pair boxes fill the 16-box queue before     least four above the boxes on their way,    and scatter
+                    the 24-pair threshold.                      two for each word asked or being read.
    =====  ========  ==========================================  ==========================================  ==================================
 
 Checked and found sound in the first reading: the macro area of 9,174 um2 and

@@ -70,9 +70,14 @@ One lane would bring the cell count nearest the plan's estimate (about
 134,000 cells against 154,000 for two lanes in the first synthesis, run P1),
 but it accepts 256 primitives in no fewer than 512 cycles, and with the scan
 and a scatter of at least 256 cycles behind that a batch cannot complete
-within 620 cycles. Two lanes are therefore the smallest count that meets the
-batch figure, and the block is built and signed off with two. Its synthesized
-cell count is reported as it comes, against the estimate of 80,000.
+within 620 cycles. Two lanes are therefore the smallest count that can meet
+the batch figure, and the block is built with two. They meet it on the
+standard orders (577 cycles) and miss it on orders that are uneven over the
+box-store words (section Replay bandwidth). The synthesized cell count is
+reported as it comes, against the estimate of 80,000; at either lane count it
+lies above the 110,000 cells that the sign-off command fits in one level on
+this machine, and the whole sign-off of two lanes ran with three cores in
+about 31 GB (run S2).
 
 The front of a lane computes the bounding box, the edge coefficients and the
 signed area, and makes the early-reject decision. The decision leaves the
@@ -274,7 +279,9 @@ word only while fewer than 24 pairs of work are queued, so that a bank with
 large boxes cannot hold the port while the others starve. The threshold is 24
 rather than 20 since the signals between the binning units were registered
 (run P3), which resized credits and queues for the added cycles. The queue
-holds 16 boxes.
+holds 16 boxes, and a bank has queue space while its free entries number at
+least four more than the boxes still on their way to it, counting two for
+each word it has asked for or that is being read.
 A bank expands its own columns of each box row by row, one pair a cycle.
 
 A pair (tile t, primitive n) writes byte n at byte offset O = offset[t] of the
@@ -327,9 +334,16 @@ Replay bandwidth
 Replay is limited by the box store's one read port, which gives two boxes a
 cycle, while each bank writes one pair a cycle. Where boxes hold one pair
 each, the four banks together need four boxes a cycle. A batch whose pairs are
-spread evenly over the banks but unevenly over the box-store words therefore
-misses the batch figure, and this is an open item of the design review
-(AR-1). The bench run ``uneven`` measures 716 cycles against 620.
+spread evenly over the banks but unevenly over the box-store words can
+therefore miss the batch figure under the present scheme, and this is an
+open item of the design review (AR-1). The bench run ``uneven`` measures 716
+cycles against 620.
+
+The batch figure of a batch runs from the acceptance of its first beat to its
+scatter end, with ``m_bin_tready`` high. The bench measures it on full
+batches of 256 survivors, each behind the batches before it in its run, and
+the requirement holds for every batch of 256 survivors with 256 pairs in each
+bank, alone or in sequence.
 
 The cycle model of replay and scatter (``model/replay_model.py``) stands
 beside the reference model. It reproduces the bench's acceptance cycle,
@@ -360,28 +374,43 @@ measures 743 cycles.
    own copy of the boxes in every bank, 20 boxes    542       563          563
    ===============================================  ========  ===========  =========
 
-No scheme that starts reading at the close can meet the figure for every
-order. Take a batch whose first 240 survivors are one-pair boxes, 60 a bank
-over the first 120 words, and whose last 16 survivors are wide boxes that give
-each bank its other 196 pairs over the same tiles. A tile's list is in
-survivor order, so each bank writes its one-pair boxes first. The port
-delivers the 120 words of one-pair boxes no sooner than 120 cycles after the
-reads begin, whatever the arbitration and the queue depth, and each bank's
-196 wide pairs start only then. The scatter then takes at least
-120 + 196 cycles and the read latency, which is 590 cycles of batch figure
-alone and 647 behind another such batch in the model. Reads during counting
-avoid that bound, but the one-pair boxes of a bank then wait in its queue,
-and 64 boxes a bank (about 3,850 flops) still gave 617 cycles with no bound
-that covers every order.
+The one read port bounds every scheme that fills the lists forward, expands
+boxes in survivor order and starts reading at the close. Take a batch whose
+first 240 survivors are one-pair boxes, 60 a bank over the first 120 words,
+and whose last 16 survivors are wide boxes that give each bank its other 196
+pairs over the same tiles. A tile's list is in survivor order, so each bank
+writes its one-pair boxes first. The port delivers the 120 words of one-pair
+boxes no sooner than 120 cycles after the reads begin, whatever the
+arbitration and the queue depth, and each bank's 196 wide pairs start only
+then. The scatter takes at least 120 + 196 cycles and the read latency, which
+is 590 cycles of batch figure for the batch alone. That meets 620 with 30
+cycles to spare, so the bound alone does not rule such schemes out. Behind
+another such batch the present scheme reaches 647 cycles in the model, and a
+queue deep enough to take a batch's boxes from its close while the banks
+still scatter the batch before would be needed to keep the margin; no such
+scheme was modelled. Two routes escape the bound: reads during counting,
+which with 64 boxes a bank (about 3,850 flops) gave 617 cycles on the search
+but no bound, and a fill direction chosen per batch, which writes a batch
+whose small boxes come first from the end of each list backwards, but needs a
+second mode in every entry of the one-cycle scatter loop and was not
+modelled. A scheme is taken into the RTL only with a bound that covers every
+evenly spread order, and none of those searched has one within the design's
+memories.
 
 A copy of the boxes in every bank, four boxes a word in a
 ``fakeregfile_128x64``, lets each bank read its own boxes at one word a
 cycle. With L = 4 cycles from a read to the first pair of its boxes, a queue
 of 4(L + 1) = 20 boxes keeps every bank writing one pair a cycle from its
 start to its last pair, which in the model gives 542 cycles for a batch alone
-and 563 behind others. It takes four memories more than the 14 of the
-requirements and drops the two box stores that they name, so it is not part
-of this design.
+and 563 behind the orders searched. It takes four memories more than the 14
+of the requirements and drops the two box stores that they name, so it is not
+part of this design.
+
+The read-out bounds every scheme alike. A batch writes a memory only after
+the read-out of the batch two before has left it (section Read-out), so a
+batch two behind one with W bin-list words is held back by W − 256 cycles,
+whatever its replay. A batch of 256 survivors with 256 pairs in every bank
+can hold up to 352 words (AR-2), which costs the batch two later 96 cycles.
 
 Flow control
 ============

@@ -419,6 +419,21 @@ def mutate(boxes, rng):
         boxes[j] = (boxes[j][0], boxes[j][0], 0, hj + move - 1)
     return boxes
 
+def starved_bank(rng):
+    # one-pair boxes of banks 1 to 3, two banks a word, ahead of one-row boxes over columns 0 to 12: banks
+    # 1 to 3 always hold a lower word with room, so bank 0 waits for word 96 (design review, AR-5)
+    boxes = []
+    word = 0
+    while len(boxes) < 192:
+        for bank in ((1, 2), (2, 3), (3, 1))[word % 3]:
+            x = bank + 4 * rng.randrange(4)
+            y = rng.randrange(16)
+            boxes.append((x, x, y, y))
+        word += 1
+    boxes += [(0, 12, row % 16, row % 16) for row in range(64)]
+    return check(boxes)
+
+
 # worst orders found by replay_model.py --search for each scheme, each run twice between all-bank batches,
 # copied from the search's output; a search with other random orders finds others
 

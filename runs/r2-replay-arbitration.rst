@@ -32,12 +32,14 @@ so the port runs out first. The sweep shares every read but starves a bank
 whose next word is far ahead while the sweep waits on a full queue. Serving
 the starving banks first came nearest and still missed by 44 cycles.
 
-Every scheme here starts reading when the batch closes, and none can meet
-the figure for every order. In the order "thin first" the first 240 survivors
-are one-pair boxes, 60 a bank, and 16 wide boxes give each bank its other
-196 pairs over the same tiles. A tile's list is in survivor order, so each
-bank must write its one-pair boxes first, and the port needs 120 reads for
-them at two boxes a read. The wide pairs start no sooner than 120 cycles
-after the reads begin, so the scatter takes at least 120 + 196 cycles and the
-read latency: 590 cycles of figure alone and 647 behind another such batch,
-whatever the arbitration and the queue depth.
+Every scheme here fills the lists forward, expands boxes in survivor order
+and starts reading when the batch closes. For these the order "thin first"
+sets a floor: its first 240 survivors are one-pair boxes, 60 a bank, and 16
+wide boxes give each bank its other 196 pairs over the same tiles. A tile's
+list is in survivor order, so each bank must write its one-pair boxes first,
+and the port needs 120 reads for them at two boxes a read. The wide pairs
+start no sooner than 120 cycles after the reads begin, so the scatter takes
+at least 120 + 196 cycles and the read latency, 590 cycles of figure for the
+batch alone, whatever the arbitration and the queue depth. That floor meets
+620; the misses above come from the schemes, and behind another such batch
+the present scheme reaches 647 (design review, AR-6).
