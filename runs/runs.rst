@@ -48,6 +48,8 @@ is not a figure of that stage.
                                                                        passed      passed
    P17    cb1ab82             GDS         met,       0         met     none        0          24,960        P17
                                           extracted
+   S3     9a85d84, run P17    sign-off    +25.6      0         +7.4    sign-off    sign-off   24,960        S3
+                                                                       passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R3 are searches on the cycle model of replay and scatter
