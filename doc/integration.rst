@@ -9,9 +9,9 @@ chip needs to place, supply, clock, time and test the block. Ports and
 registers are specified in the Stolzite-TSU interface document, and every pin
 with its position in the Stolzite-TSU pin order document.
 
-Figures name the run that made them: the layout of run P16 and its sign-off
-run S2 (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
-the hand-off views and reports that ``make views`` writes from P16's layout.
+Figures name the run that made them: the layout of run P17 and its sign-off
+run S3 (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
+the hand-off views and reports that ``make views`` writes from P17's layout.
 The block is not signed off; its open items are listed at the end.
 
 The memories come with typical-only timing and power models, derated by 10%
@@ -61,7 +61,7 @@ each rail.
 Placement
 =========
 
-.. table:: Outline of run P16
+.. table:: Outline of run P17
 
    ==============  =============================================
    Item            Value
@@ -129,23 +129,24 @@ layer above or by M9 straps laid on them.
    ===========================  ====================================  ===================
    Figure                       Value                                 Source
    ===========================  ====================================  ===================
-   power (est.)                 119.2 mW                              S2
-   of which memories (est.)     50.5 mW, with 1.5 mW assumed for      S2
+   power (est.)                 118.4 mW                              S3
+   of which memories (est.)     50.4 mW, with 1.5 mW assumed for      S3
                                 each beyond its Liberty power
-   internal, switching,         71.8, 24.4, 2.0 mW                    S2
+   internal, switching,         71.2, 24.2, 2.0 mW                    S3
    leakage
    IR drop, limit               2% of the supply on each rail, from   specification
                                 the block's M9 pins
-   IR drop (est.)               1.26% (8.8 mV)                        S2
-   IR drop by rail (est.)       ``VDD`` 1.31% (9.2 mV), ``VSS``       P16 with S2's power
-                                1.49% (10.4 mV), both at the ``clk``
-                                tree's buffer ``clkbuf_2_3__f_clk``
-                                (x 166.9, y 48.9 um)
+   IR drop (est.)               1.31% (9.2 mV)                        S3
+   IR drop by rail (est.)       ``VDD`` 1.27% (8.9 mV) at             P17 with S3's power
+                                ``clkbuf_leaf_2_clk`` (x 84.1,        (``make views``)
+                                y 129.3 um), ``VSS`` 1.32% (9.3 mV)
+                                at ``clkbuf_0__033037_`` (x 128.2,
+                                y 185.2 um)
    ===========================  ====================================  ===================
 
 The power comes from the bench's ``workload`` run on the final netlist: 3,072
 triangles in 12 full batches of 256 survivors and 1,024 pairs, with no
-back-pressure on the outputs, over 2,865 ns with ``clk`` at 677.9 ps and
+back-pressure on the outputs, over 2,867 ns with ``clk`` at 677.9 ps and
 ``hclk`` at 2.5 ns. The drop is measured from the block's own M9 pins, and
 the chip's drop above them comes on top of it.
 
@@ -158,13 +159,13 @@ Clocks
    Port      Period      Setup        Hold         Insertion delay, mean at the
                          uncertainty  uncertainty  registers (slow, typical, fast)
    ========  ==========  ===========  ===========  ===================================
-   ``clk``   677.9 ps    20 ps        8 ps         265, 205, 173 ps
-   ``hclk``  2.5 ns      60 ps        60 ps        140, 105, 87 ps
+   ``clk``   677.9 ps    20 ps        8 ps         253, 194, 162 ps
+   ``hclk``  2.5 ns      60 ps        60 ps        157, 116, 94 ps
    ========  ==========  ===========  ===========  ===================================
 
-The insertion delays are those of S2. The timing models carry the delays of
-the views' own extraction, which read 253 ps for ``clk`` and 130 ps for
-``hclk`` at the slow corner (P16, ``make views``). ``clk`` drives the
+The insertion delays are those of S3. The timing models carry the delays of
+the views' own extraction, which read 242 ps for ``clk`` and 147 ps for
+``hclk`` at the slow corner (P17, ``make views``). ``clk`` drives the
 datapath and every memory, and ``hclk`` the AHB-Lite registers and the
 fabric side of the crossings. The two are asynchronous. The chip's tree
 should reach the block's clock pins earlier than its own registers by the
@@ -194,24 +195,24 @@ Port budgets
 Every stream input goes straight into a flop and every output comes from
 one. A budget is the time the chip may take outside the block, counted from
 the mean clock arrival at the block's registers, and the minimum outside is
-zero. The slack is that of the group's worst port on P16's extracted wires
-(``make views``).
+zero. The slack is that of the group's worst port on P17's extracted wires
+(``make views``, the views of sign-off run S3).
 
 .. table:: Port budgets in the ``func`` mode
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
    =====================================  ========  ======  ========================  =======================
-   vertex stream inputs                   ``clk``   270 ps  69.2 ps                   9.9 ps
-   ``s_vtx_tready``                       ``clk``   270 ps  111.5 ps                  66.5 ps
-   ``m_rec_tready``                       ``clk``   310 ps  55.6 ps                   29.5 ps
-   record stream outputs                  ``clk``   310 ps  74.2 ps                   37.9 ps
-   ``m_bin_tready``                       ``clk``   240 ps  99.4 ps                   76.4 ps
-   bin-list stream outputs                ``clk``   240 ps  133.7 ps                  58.9 ps
-   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  621.5 ps                  7.1 ps
-   AHB-Lite outputs                       ``hclk``  1.1 ns  986.2 ps                  24.1 ps
-   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  150.3 ps                  13.8 ps
-   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,407.1 ps                7.4 ps
+   vertex stream inputs                   ``clk``   270 ps  86.7 ps                   1.7 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  113.6 ps                  66.4 ps
+   ``m_rec_tready``                       ``clk``   310 ps  52.6 ps                   22.8 ps
+   record stream outputs                  ``clk``   310 ps  72.9 ps                   35.1 ps
+   ``m_bin_tready``                       ``clk``   240 ps  104.1 ps                  76.1 ps
+   bin-list stream outputs                ``clk``   240 ps  87.1 ps                   54.6 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  602.3 ps                  7.6 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  991.8 ps                  30.7 ps
+   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  179.0 ps                  5.6 ps
+   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,432.2 ps                6.9 ps
    =====================================  ========  ======  ========================  =======================
 
 The scan ports keep 30% of their clock's period in ``func``, and 3 ns in the
@@ -220,16 +221,20 @@ assumed to be driven by a ``BUFx4_ASAP7_75t_R`` or stronger, and every output
 to drive at most 4 fF. ``rst_n`` is bounded to one ``clk`` period from the
 pin and has no hold check.
 
-Over the whole block S2 read a worst setup slack of 22.5 ps and a worst hold
-slack of 15.3 ps over both modes and all three corners. The views' own
-extraction reads 17.8 ps of setup at the slow corner and 7.1 ps of hold at
-the fast corner. Paths into and out of the memories have at least 62.7 ps of
-setup slack at the slow corner (est.).
+Over the whole block S3 read a worst setup slack of 25.6 ps and a worst hold
+slack of 7.4 ps over both modes and all three corners. The views' own
+extraction, with no input driver, reads 20.1 ps of setup at the slow corner
+and 1.7 ps of hold at the fast corner, at the vertex input
+``s_vtx_tdata[195]``. The sign-off command's notes on this kit (``signoff
+help closing``) give flat timing inside a block 4 to 6 ps worse on hold than
+the block alone, so the chip should keep that much hold margin at the vertex
+inputs. Paths into and out of the memories
+are estimates (est.).
 
 Scan
 ====
 
-.. table:: Scan chains of run P16
+.. table:: Scan chains of run P17
 
    =======  ========  ==============  =====================================
    Chains   Clock     Flops a chain   Ports
@@ -252,17 +257,15 @@ Open items
 ==========
 
 ``signoff/pending`` lists every open item with its figure and cause. After
-S2 they are:
+S3 they are:
 
-* Slew. 27 pins behind setup-repair buffers reach up to 0.410 ns at the slow
-  corner, against the library's 0.32 ns. A slew repair on the routed
-  database is the fix to come.
-* Clock skew on routed wires. 33.5 ps of ``clk`` skew against the 30 ps
-  target, read by hand on P16. A threshold-voltage swap of eight leaf
-  buffers, tried by hand, read 27.8 ps.
-* Uneven box-store order (AR-1). A full batch takes 716 cycles against 620.
+* Uneven box-store order (AR-1). A full batch takes 716 cycles on the bench
+  run ``uneven`` and 743 on ``adverse`` against 620. This is the one check
+  that keeps S3 from passing.
 * Cell count. 144,050 synthesized cells at two lanes against the planned
   80,000.
+* Clock gates. Eight of 257 stay open while their logic is idle, which costs
+  clock power in idle periods.
 
 The memories' timing and power remain estimates until characterized views
 replace the typical-only models.

@@ -9,44 +9,49 @@ up to 256 into bin lists for 256 tiles of 64 x 64 pixels. Records leave on a
 scissor, cull and batch controls. It is one flat ASAP7 hard macro with 14 SRAM
 macros, clocked at 1.475 GHz.
 
-![Routed layout, run P16](doc/layout.png)
+![Routed layout, run P17](doc/layout.png)
 
 The layout is routed and streamed to GDS, and the whole sign-off has run
-twice in both modes: S1 on run P13 and S2 on run P16 (commit 0747cb1), whose
-layout is what the current commit builds. The block is not signed off:
-`signoff/pending` lists every open item with its figure and cause, and
-`runs/s2-second-whole-signoff.rst` holds S2's report. The RTL is frozen at
-commit d463d61 (see the specification, section RTL freeze).
+three times in both modes, last as S3 on run P17 (layout of commit cb1ab82,
+sign-off from a clean checkout of 9a85d84), whose layout the current commit
+builds. **The block is not signed off.** S3's verdict is SIGNOFF OPEN: 26
+checks pass, electrical among them, and the goals check is open on the batch
+figure of uneven replay orders (AR-1). `signoff/pending` lists every open
+item with its figure and cause, and `runs/s3-third-whole-signoff.rst` holds
+S3's report. The RTL is frozen at commit d463d61 (see the specification,
+section RTL freeze).
 
 ## Targets and results
 
-Figures come from commit 0747cb1, its run P16 and the sign-off run S2 on it
-(`runs/s2-second-whole-signoff.rst`, `runs/p15-reset-register-and-skew-limit.rst`
-and the run table in `runs/runs.rst`) unless a row says otherwise.
+Figures come from run P17 and the sign-off run S3 on it
+(`runs/s3-third-whole-signoff.rst`, `runs/p17-control-trees-and-eco.rst`,
+the replay model runs R1 to R3 and the run table in `runs/runs.rst`) unless a
+row says otherwise.
 
 | Target | Required | Measured | State |
 | --- | --- | --- | --- |
-| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at both corners (S2); worst setup slack +17.8 ps in the flow's final report | met |
-| Hold, fast corner, routed | no miss | met in both modes (S2) | met |
-| Router violations | none | 0 (P16) | met |
-| Placed timing of the trial netlist | WNS no worse than -34 ps | -14.8 ps in P4 (commit f788b69) | met |
-| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 22.7 ps, 286.6 to 309.3 ps, port registers within 8.0 ps (P16, `make clock-report`) | met |
-| Clock skew on routed, extracted wires | the same 30 ps | 33.5 ps (P16, clock report run by hand on the routed database) | open |
-| Slew | the library's 0.32 ns | 27 pins of setup-repair buffers and scan-enable loads up to 0.410 ns (S2, electrical) | open |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | met after routing with the rest of the design | met |
+| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +25.6 ps (S3) | met |
+| Hold, fast corner, routed | no miss | worst +7.4 ps, both modes (S3) | met |
+| Router and DRC violations | none | 0 and 0 (S3; DRC on the 111 windows of 551 that the deck drew) | met |
+| Slew and capacitance | the library's 0.32 ns and 23.04 fF | no pin over; worst slew 0.273 ns (slow), 0.182 ns (typical), 0.226 ns (fast), worst load 12.4 fF, both modes (S3) | met |
+| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 25.8 ps, 269.6 to 295.3 ps (P17, `make clock-report`) | met |
+| Clock skew on routed, extracted wires | the same 30 ps | 26.3 ps, port registers within 14.7 ps (P17, `make clock-report-routed`); 27.7 ps by the sign-off command (S3) | met |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | routed, extracted slack of the loop at least +92.4 ps, of the write-address select at least +30.0 ps (S3, `make loop-timing-routed`) | met |
 | Batch figure, standard orders | at most 620 cycles | 577 | met |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 | open |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 743 (`adverse`, the worst orders found by the replay model) | open |
 | Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | met |
 | First bin-list word after scatter end | at most 5 cycles | 5 | met |
-| Synthesized cells, two lanes | about 80,000 (estimate) | 144,050 (S2, sign-off's synthesis of d463d61) | reported |
-| Outline | 3:2, long edge north, 62% | 278.5 x 185.8 um core at 63.0% (P16, `make check-floorplan`, which allows 3 points either way); `flow/outline.mk` was not derived again for the RTL of d463d61, and stays fixed from the freeze on | met at floorplan |
-| North pin order | vertex, record, bin-list | checked by `make check-floorplan` | met |
-| SLVT share | at most 32% | 5.8% of placed cells (P16, `make check-floorplan`) | met at placement |
-| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (P16); shift test passes (`make scan-shift`) | met |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S2, and CI) | met |
-| Static IR drop | at most 2% per rail | passes in S2 | met |
-| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, power, gate-level simulation, bench, macros, constraints | sign-off checks | pass in S2 | met |
-| DRC | sign-off check | passes in S2 on the 111 windows that the deck drew of 551 | met on those windows |
+| Clock gates close when idle | every gate | 246 of 257 judged closed in the bench's idle windows; 3 on the status crossing are never idle, 8 stay open (listed) | partly met |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,050 (S3) | reported |
+| Outline | 280.638 x 187.920 um die, at most 52,738 um2 | 52,737.5 um2; core 278.5 x 185.8 um at 63.0% at the floorplan (P17, `make check-floorplan`) | met |
+| North pin order | vertex, record, bin-list | checked by `make check-floorplan` and `make pin-order` | met |
+| SLVT share | at most 32% | 6.4% of placed cells (P17, `make check-floorplan`) | met at placement |
+| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (P17); shift test passes (`make scan-shift`) | met |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S3, and CI) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (S3) | met |
+| Static IR drop | at most 2% per rail | 1.31% (S3) | met |
+| Power | reported | 118.4 mW on the workload, 50.4 mW of it in the memories (S3, estimate) | reported |
+| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, gate-level simulation, bench, macros, constraints, corners, parasitics, clocks | sign-off checks | pass in S3 | met |
 
 ## Using the repository
 
@@ -57,26 +62,26 @@ versions. The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant, coverage and goal
-checks beside the layout flow through detailed routing, and then the early sign-off
-checks on the placed design, the project's own checks of the floorplan,
-scan chains, SLVT share, clock tree, four-state reset and routed timing (each
-also shown failing on a bad input), and the equivalence check of the routed
-netlist against the RTL. It took 16 minutes on 15 cores for commit a91c76c
-(20 for 5faa409), whose flow gave the same clock tree figures as run P16.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks beside the layout flow to GDS, then the early sign-off checks on the
+placed design, the project's own checks of the floorplan, scan chains, SLVT
+share, clock tree after the tree and routed, four-state reset and routed
+timing (each also shown failing on a bad input), and the equivalence check
+of the routed netlist against the RTL, and last the goals, whose outline
+figures come from the final layout. It took 21 minutes on 15 cores for
+commit cb1ab82, whose flow built run P17.
 
 `make signoff` rebuilds the layout to GDS and its hand-off views, runs the
 whole sign-off in both modes and the project's checks
 (`make signoff SIGNOFF_ARGS=--record` also writes the figures to
-`runs/signoff.csv`). The sign-off command alone took 2 h 18 min with three cores
-and at most about 31 GB (S2), and it runs outside CI. The project's checks that
-follow it in `make signoff` passed after S2.
+`runs/signoff.csv`). It took 2 h 19 min with three cores and at most about
+32 GB of the machine's memory (S3), and it runs outside CI.
 
 | Target | Result |
 | --- | --- |
 | `make cases` | the bench vectors in `tests/cases`, from the reference model |
-| `make model` | the reference model's self-test |
-| `make bench` | the eleven bench runs in the simulator |
+| `make model` | the self-tests of the reference model and of the cycle model of replay |
+| `make bench` | the twelve bench runs in the simulator |
 | `make synth`, `make outline` | the netlist, and the outline derived from it |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the layout stages, each saved, rerun when their inputs change; `eco` repairs slew, load, clock skew and timing on the routed database with extracted wires |
 | `make views` | LEF, netlist, GDS, the SDC of each mode, Liberty and SPEF at the slow and fast corners, the pin order, and the timing and IR reports (`doc/integration.rst`) |
@@ -95,7 +100,7 @@ inputs changes.
 | --- | --- |
 | `doc/` | specification, interface, integration, pin order, design review |
 | `rtl/` | the RTL, one module a file |
-| `model/` | the reference model and the vector generator |
+| `model/` | the reference model, the cycle model of replay, and the vector generator |
 | `tests/` | the testbench, macro models and generated cases |
 | `constraints/` | timing constraints by mode |
 | `flow/` | flow settings and layout scripts |
@@ -105,18 +110,31 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` lists every known miss with its figure and cause. After S2
-the sign-off misses are the slew of 27 pins behind setup-repair buffers at the
-slow corner (electrical) and the goal of AR-1. Beside them stand the uneven replay order (AR-1, 716 cycles
-against 620), and the cell count against the estimate (144,050 synthesized
-cells at two lanes against 80,000, while the sign-off machine is rated for
-about 110,000; S2 fitted at three cores). One lane would come nearer the
-estimate (about 134,000 against 154,000 in the count of run P1), but it
-accepts a batch of 256 primitives in no fewer than 512 cycles and so cannot
-meet the batch figure of 620 cycles; two lanes stay (specification, section
-Units and data flow). The routed clock skew (33.5 ps
-against 30) is read by hand and has no check of its own yet; a
-threshold-voltage swap of eight leaf buffers, tried by hand on P16's routed
-database, brought it to 27.8 ps and is the next ECO stage. The hand-off
-netlist names every port's net after its port, so it holds no `assign`
-statement, and `make views` fails on one.
+`signoff/pending` lists every known miss with its figure and cause.
+
+* Batch figure on uneven orders (AR-1): 716 cycles on the bench run `uneven`
+  and 743 on `adverse`, against 620. The box store's one read port gives two
+  boxes a cycle where four banks of one-pair boxes need four. Deeper queues,
+  three arbitration rules and reads during counting were searched on the
+  cycle model (runs R1 to R3); the best, reads during counting, reached
+  617 cycles on the search with no bound that covers every order, and a copy
+  of the boxes in every bank, which has a bound, needs four memories beyond
+  the 14 of the requirements (specification, section Replay bandwidth). This
+  alone keeps S3 from SIGNOFF PASS.
+* Cell count: 144,050 synthesized cells at two lanes against the estimate of
+  80,000, reported as it is, and above the 110,000 cells that the sign-off
+  command fits in one level on this machine; S3 ran at three cores. One lane
+  would come nearer the estimate (about 134,000 against 154,000 in the count
+  of run P1), but it accepts a batch of 256 primitives in no fewer than 512
+  cycles and so cannot meet the batch figure; two lanes stay (specification,
+  section Units and data flow).
+* Clock gates: 8 of 257 stay open while their logic is idle (each lane's two
+  position-valid gates and the read-out's tile-map copy gates), found by the
+  bench's gate check and left in the design at RTL freeze.
+* Release: the hand-off views, reports and pin order are written by
+  `make views` (`doc/integration.rst`), but no release is marked while the
+  block is not signed off.
+
+Figures in this README come from commit 9a85d84 and its sign-off run S3,
+with the layout of commit cb1ab82 (run P17), which later commits leave
+unchanged.
