@@ -79,11 +79,10 @@ specification, and AR-1 and AR-5 are still open.
    AR-1   high      256 pairs in every bank, but bank 3 needs   Open. Deeper queues, three arbitration      bench runs ``uneven`` (716
                     one pair from almost every box-store word   rules and reads during counting were        cycles) and ``adverse`` (743
                     while bank 2's boxes lie only in the        searched on the cycle model (runs R1 to     cycles, the worst orders found),
-                    second half. The banks drift apart on the   R3); none met 620 with a bound, and no      goals against 620, listed as
-                    shared read port and the scatter takes      scheme that reads after the close can       open
-                    about 390 cycles.                           (specification, section Replay
-                                                                bandwidth). The figure is listed as a
-                                                                miss.
+                    second half. The banks drift apart on the   R3); none met 620 with a bound that         goals against 620, listed as
+                    shared read port and the scatter takes      covers every order (specification,          open
+                    about 390 cycles.                           section Replay bandwidth). The figure is
+                                                                listed as a miss.
    AR-2   medium    A batch with 352 bin-list words ahead of    None in the design. The specification       not run; the bound is stated in
                     two standard batches. Batch two later       states that a batch's figure is at least    the specification
                     cannot write its memories until the first   the figure two batches earlier plus that

@@ -18,12 +18,12 @@ the limits in ``signoff/`` are the lock's copy, and the lock check passed on
 the working tree.
 
 The report, cut at 150 characters, with the notes that only restate a
-check's scope left out:
+check's scope left out, and the lock line, which said that no locked limits
+stood beside the checkout to compare:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 106 s
