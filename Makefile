@@ -275,6 +275,27 @@ pin-order-fails: $(PINS_FILE)
 	grep -q '^pin_order: FAIL' $(BUILD)/pin_order_wrong/pin_order.log
 	test ! -e $(BUILD)/pin_order_wrong/pin_order.rst
 
+# the hand-off package: the views and reports of the last make views, the documents that the chip team
+# works from, the open items, and checksums with the version and commit
+RELEASE = 1.0
+HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
+HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending
+.PHONY: handoff
+handoff:
+	@[ $(VIEWS_DIR)/tsu.gds -nt $(STAMPS)/final.done ] && [ -s $(REPORTS_DIR)/timing.txt ] && [ -s $(REPORTS_DIR)/ir.txt ] \
+	  || { echo "handoff: no views of the final layout; run make views"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).tar.gz
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/doc
+	cp $(VIEWS_DIR)/* $(HANDOFF_DIR)/views/
+	cp $(REPORTS_DIR)/* $(HANDOFF_DIR)/reports/
+	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
+	commit=$$(git rev-parse HEAD); git diff --quiet HEAD || commit="$$commit, with uncommitted changes"; \
+	  echo "Stolzite-TSU $(RELEASE), commit $$commit" > $(HANDOFF_DIR)/RELEASE
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	tar -C $(dir $(HANDOFF_DIR)) -czf $(HANDOFF_DIR).tar.gz $(notdir $(HANDOFF_DIR))
+	cat $(HANDOFF_DIR)/RELEASE $(HANDOFF_DIR)/SHA256SUMS
+	ls -l $(HANDOFF_DIR).tar.gz
+
 # pictures
 .PHONY: picture
 picture: doc/layout.png

@@ -89,6 +89,7 @@ whole sign-off in both modes and the project's checks
 | `make loop-timing`, `make loop-timing-routed`, `make clock-report`, `make clock-report-routed`, `make routed-gate` | scatter loop slack placed and routed, clock tree figures after the tree and on routed, extracted wires, routed timing and router violations |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.0.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit |
 | `make picture` | `doc/layout.png` from the final layout |
 
 Build results go to `build/`. Stages are rerun when the content of their
