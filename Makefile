@@ -244,13 +244,20 @@ views: $(STAMPS)/final.done $(PINS_FILE)
 	  printf '%-5s %-6s %-5s %-3s %6s  %-24s  %-24s  %s\n' mode corner clock dir budget "setup (port)" "hold (port)" ports; \
 	  for mode in $(VIEW_MODES); do for corner in slow fast; do grep -vE '^\S+ +\S+ +\S+ +[-+]?[0-9]' $(VIEWS_WORK)/timing_$${mode}_$$corner.txt; done; done; \
 	} > $(REPORTS_DIR)/timing.txt
+	$(MAKE) --no-print-directory ir-report
+	python3 scripts/pin_order.py --pins $(PINS_FILE) --out $(VIEWS_DIR)/tsu_pin_order.rst
+	cat $(REPORTS_DIR)/timing.txt
+	ls -l $(VIEWS_DIR) $(REPORTS_DIR)
+
+# the static drop alone, on the views' parasitics; make signoff runs it again once the sign-off command has
+# written the workload's instance power
+.PHONY: ir-report
+ir-report:
 	table=; [ $(POWER_TABLE) -nt $(RESULTS)/6_final.odb ] && table=$(POWER_TABLE); \
 	LIBS='$(TYPICAL_LIBS)' POWER_TABLE="$$table" MACRO_POWER=signoff/tsu.limits.toml SUPPLY_VOLTS=$(TYPICAL_VOLTS) SDC=$(FUNC_SDC) \
 	  SPEF=$(VIEWS_DIR)/tsu_slow.spef REPORT=$(REPORTS_DIR)/ir.txt $(VIEW_SETTINGS) \
 	  $(PNR_RUN) flow/scripts/ir_report.tcl > $(BUILD)/views_ir.log 2>&1 || { tail -20 $(BUILD)/views_ir.log; exit 1; }
-	python3 scripts/pin_order.py --pins $(PINS_FILE) --out $(VIEWS_DIR)/tsu_pin_order.rst
-	cat $(REPORTS_DIR)/timing.txt $(REPORTS_DIR)/ir.txt
-	ls -l $(VIEWS_DIR) $(REPORTS_DIR)
+	cat $(REPORTS_DIR)/ir.txt
 
 $(PINS_FILE): $(STAMPS)/final.done flow/scripts/pins.tcl
 	ODB=$(RESULTS)/6_final.odb PINS=$@ $(PNR_RUN) flow/scripts/pins.tcl > $(BUILD)/pins.log 2>&1
@@ -284,6 +291,8 @@ HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signo
 handoff:
 	@[ $(VIEWS_DIR)/tsu.gds -nt $(STAMPS)/final.done ] && [ -s $(REPORTS_DIR)/timing.txt ] && [ -s $(REPORTS_DIR)/ir.txt ] \
 	  || { echo "handoff: no views of the final layout; run make views"; exit 1; }
+	@grep -q "from the workload's instance power" $(REPORTS_DIR)/ir.txt \
+	  || { echo "handoff: the IR report does not rest on the workload's power; run make signoff"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).tar.gz
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/doc
 	cp $(VIEWS_DIR)/* $(HANDOFF_DIR)/views/
@@ -492,9 +501,14 @@ signoff: final views
 	status=0; \
 	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) --no-print-directory -j 1 -k clock-report clock-report-routed loop-timing-routed scan-shift reset-x routed-gate \
-	  check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k ir-report clock-report clock-report-routed loop-timing-routed scan-shift reset-x \
+	  routed-gate check-floorplan || status=1; \
 	exit $$status
+
+# a release: the whole sign-off from the committed files, then the hand-off package
+.PHONY: release
+release: signoff
+	$(MAKE) --no-print-directory handoff
 
 # sign-off
 .PHONY: signoff-ci signoff-goals signoff-early ci

@@ -88,7 +88,8 @@ whole sign-off in both modes and the project's checks
 | `make pin-order` | `doc/pin_order.rst` from the final layout, checked against the specified order (`make pin-order-fails` shows the check failing) |
 | `make loop-timing`, `make loop-timing-routed`, `make clock-report`, `make clock-report-routed`, `make routed-gate` | scatter loop slack placed and routed, clock tree figures after the tree and on routed, extracted wires, routed timing and router violations |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
-| `make signoff` | the whole sign-off and the project's checks |
+| `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
+| `make release` | `make signoff`, then `make handoff` |
 | `make handoff` | the hand-off package `build/handoff/tsu-1.0.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit |
 | `make picture` | `doc/layout.png` from the final layout |
 
