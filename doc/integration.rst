@@ -12,6 +12,8 @@ with its position in the Stolzite-TSU pin order document.
 Figures name the run that made them: the layout of run P17 and its sign-off
 run S3 (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
 the hand-off views and reports that ``make views`` writes from P17's layout.
+The release run S4 of version 1.0 rebuilt the same layout from a clean
+checkout and repeated every figure of S3.
 The block is not signed off; its open items are listed at the end.
 
 The memories come with typical-only timing and power models, derated by 10%

@@ -50,6 +50,8 @@ is not a figure of that stage.
                                           extracted
    S3     9a85d84, run P17    sign-off    +25.6      0         +7.4    sign-off    sign-off   24,960        S3
                                                                        passed      passed
+   S4     e1f5157, run P17    sign-off,   +25.6      0         +7.4    sign-off    sign-off   24,960        S4
+          (release 1.0)       release                                  passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R3 are searches on the cycle model of replay and scatter
