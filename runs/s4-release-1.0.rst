@@ -164,8 +164,16 @@ default activity (6.35% on ``VDD`` at 380 mW). It printed:
 
    handoff: the IR report does not rest on the workload's power; run make signoff
 
+DRC on a second draw
+====================
+
+After S4, ``signoff run signoff/tsu.toml --only drc --seed 2`` ran on the same
+checkout (2,314 s). It drew another 111 of the 551 windows and passed, with
+no violation in the judged rules and 59,263 markers in the 14 rules that stock
+blocks break too. How many windows the two draws share was not worked out.
+
 Not checked
 ===========
 
-DRC ran on the 111 windows of 551 that the deck drew. The batch figures of
-AR-1 stay open, and the release bars were not applied.
+DRC ran on two draws of 111 windows of 551. The batch figures of AR-1 stay
+open, and the release bars were not applied.

@@ -47,7 +47,7 @@ figure of the earlier sign-off run S3 on the same layout.
 | --- | --- | --- | --- |
 | Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +25.6 ps (S4) | met |
 | Hold, fast corner, routed | no miss | worst +7.4 ps, both modes (S4) | met |
-| Router and DRC violations | none | 0 and 0 (S4; DRC on the 111 windows of 551 that the deck drew) | met |
+| Router and DRC violations | none | 0 and 0 (S4; DRC on the 111 windows of 551 that the deck drew, and 0 on a second draw of 111 after S4) | met |
 | Slew and capacitance | the library's 0.32 ns and 23.04 fF | no pin over; worst slew 0.273 ns (slow), 0.182 ns (typical), 0.226 ns (fast), worst load 12.4 fF, both modes (S4) | met |
 | Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 25.8 ps, 269.6 to 295.3 ps (S4, `make clock-report`) | met |
 | Clock skew on routed, extracted wires | the same 30 ps | 26.3 ps, port registers within 14.7 ps (S4, `make clock-report-routed`); 27.7 ps by the sign-off command (S4) | met |
