@@ -26,7 +26,14 @@ report, a review or a failing test, and the change's commit and run record
 name that reason. The open item AR-1 of the design review would be such a
 reason. Its candidate fixes were judged on the cycle model of section Replay
 bandwidth, none met the batch figure for every order within the design's
-memories and cell budget, and so the RTL is unchanged.
+memories and cell ceiling, and so the replay is unchanged.
+
+One change was made after the freeze, for release 1.1. The bench's clock-gate
+check found eight gates that stayed open while their logic was idle (each
+lane's two position-valid gates and the read-out's four tile-map copy gates),
+and the requirements ask for clock gating throughout. Each of them now closes
+when its logic is idle, with no change at the ports or in any cycle count,
+and the bench judges 254 of the 257 gates.
 
 Units and data flow
 ===================
@@ -580,6 +587,12 @@ the chain lengths.
 
 Every register group sits behind ``tsu_clock_gate``, whose test enable is
 ``scan_en``. Each macro's clock is gated by its own access.
+
+The gates of the status crossing (``u_status_gate``, ``u_status_hold_gate``
+and ``u_copy_gate`` in ``tsu_cdc``) are never idle. The core side starts the
+next status transfer as soon as the acknowledge of the last one returns,
+whether or not the status has changed, so the request, the hold register and
+the fabric copy are clocked on every round of the handshake.
 
 Unit interfaces
 ===============

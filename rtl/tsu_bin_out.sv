@@ -83,11 +83,15 @@ module tsu_bin_out (
   logic [255:0] tile_used;
 
   for (genvar b = 0; b < 4; b++) begin : g_used
+    logic used_en;
     logic used_clk;
+
+    // the copy takes a clock only when the map differs from it
+    assign used_en = (!rot_full[b] || rot_release || release_wait) && (next_used[64 * b +: 64] != tile_used[64 * b +: 64]);
 
     tsu_clock_gate u_used_gate (
       .clk     (clk),
-      .en      (!rot_full[b] || rot_release || release_wait),
+      .en      (used_en),
       .test_en (test_en),
       .gclk    (used_clk)
     );

@@ -372,8 +372,9 @@ module tsu_setup_lane (
     );
   end
 
-  assign gate_enable[GATE_FRONT] = advance_front | rst_local;
-  assign gate_enable[GATE_BACK] = advance_back | rst_local;
+  // the position valids take a clock only while a valid bit is held or shifts in
+  assign gate_enable[GATE_FRONT] = (advance_front & (in_valid | (|front_valid))) | rst_local;
+  assign gate_enable[GATE_BACK] = (advance_back & ((|back_valid) | gate_enable[GATE_SLOT])) | rst_local;
   assign gate_enable[GATE_STAGE] = advance_front & in_valid;
   assign gate_enable[GATE_STAGE+1] = advance_front & valid[1];
   assign gate_enable[GATE_STAGE+2] = advance_front & valid[2];

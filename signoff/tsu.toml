@@ -150,8 +150,7 @@ max = 620
 figure = "bench_adverse_batch_cycles"
 max = 620
 
-# clock gates that the bench judges closed in idle windows (all but the status crossing's three and the
-# eight that stay open, listed in the testbench's description)
+# clock gates that the bench judges closed in idle windows (all but the status crossing's three)
 [[goal]]
 figure = "bench_clock_gates_judged"
-min = 246
+min = 254

@@ -285,11 +285,6 @@ module tsu_tb;
   localparam int STATUS_GATES = 3;
   string status_places [STATUS_GATES] = '{"u_cdc.u_status_gate.", "u_cdc.u_status_hold_gate.", "u_cdc.u_copy_gate."};
 
-  // these stay open with their logic idle, so no window judges them: a lane's position valids shift whenever
-  // no stall holds the lane, and the read-out copies a bank's tile map while that bank's read-out table is free
-  localparam int OPEN_GATES = 3;
-  string open_places [OPEN_GATES] = '{"u_lane.g_gate[0].", "u_lane.g_gate[1].", "u_bin_out.g_used["};
-
   // replay, scan, scatter, batch boundary and read-out of the banks, and the read-out unit, none of which has
   // work before the first batch closes. The controller's replay gate also serves the parity state from the
   // first admitted box on, so only the block-idle windows judge it.
@@ -304,7 +299,6 @@ module tsu_tb;
   bit gates_absent = 1'b0;
   string gate_place [];
   bit gate_status [];
-  bit gate_open [];
   bit gate_back [];
 
   function automatic bit contains(string text, string part);
@@ -355,7 +349,6 @@ module tsu_tb;
     end
     gate_place = new[count];
     gate_status = new[count];
-    gate_open = new[count];
     gate_back = new[count];
     for (int g = 0; g < count; g++) begin
       bit known = 1'b0;
@@ -370,13 +363,9 @@ module tsu_tb;
         return 1'b0;
       end
       gate_status[g] = 1'b0;
-      gate_open[g] = 1'b0;
       gate_back[g] = 1'b0;
       foreach (status_places[p]) begin
         gate_status[g] |= contains(gate_place[g], status_places[p]);
-      end
-      foreach (open_places[p]) begin
-        gate_open[g] |= contains(gate_place[g], open_places[p]);
       end
       foreach (back_places[p]) begin
         gate_back[g] |= contains(gate_place[g], back_places[p]);
@@ -394,22 +383,15 @@ module tsu_tb;
         return 1'b0;
       end
     end
-    foreach (open_places[p]) begin
-      if (!gate_found(open_places[p])) begin
-        fail_now($sformatf("no clock gate found at %s", open_places[p]));
-        return 1'b0;
-      end
-    end
     foreach (back_places[p]) begin
       if (!gate_found(back_places[p])) begin
         fail_now($sformatf("no clock gate found at %s", back_places[p]));
         return 1'b0;
       end
     end
-    $display("NOTE %0d clock gates, %0d judged in idle windows, %0d on the status crossing, %0d that stay open",
-             count, count - gates_counted(gate_status) - gates_counted(gate_open), gates_counted(gate_status),
-             gates_counted(gate_open));
-    $display("FIGURE clock_gates_judged %0d", count - gates_counted(gate_status) - gates_counted(gate_open));
+    $display("NOTE %0d clock gates, %0d judged in idle windows, %0d on the status crossing",
+             count, count - gates_counted(gate_status), gates_counted(gate_status));
+    $display("FIGURE clock_gates_judged %0d", count - gates_counted(gate_status));
     gates_sorted = 1'b1;
     return 1'b1;
   endfunction
@@ -442,7 +424,7 @@ module tsu_tb;
       return;
     end
     foreach (gate_place[g]) begin
-      if (!gate_status[g] && !gate_open[g] && (gate_back[g] || !back_only)) begin
+      if (!gate_status[g] && (gate_back[g] || !back_only)) begin
         judged++;
         if (tsu_probe_pkg::gate_last_open[g] >= first) begin
           fail($sformatf("%s: clock gate %s open at cycle %0d, inside the idle window from cycle %0d to %0d",
