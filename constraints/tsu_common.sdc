@@ -62,6 +62,11 @@ set_port_budget $clk_outside 240 {m_bin_tready} {m_bin_tdata[*] m_bin_tkeep[*] m
 set ahb_budget 1100
 set_port_budget $hclk_outside $ahb_budget {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn} {hrdata[*] hreadyout hresp}
 
+# unread bus bits: htrans[0], since sequential and non-sequential transfers are served alike, and hwdata
+# bits 15:10 and 31:26, which no register holds. They keep the bus budget but load nothing, so the timer lists
+# them as unconstrained endpoints. A false path from them would match no path, so they are only named here.
+set unread_inputs [get_ports {htrans[0] hwdata[10] hwdata[11] hwdata[12] hwdata[13] hwdata[14] hwdata[15] hwdata[26] hwdata[27] hwdata[28] hwdata[29] hwdata[30] hwdata[31]}]
+
 # scan chains, 16 in clk and one in hclk
 set clk_scan_in {}
 set clk_scan_out {}
@@ -73,7 +78,8 @@ set_port_budget $clk_outside [expr {0.3 * $clk_period}] $clk_scan_in $clk_scan_o
 set_port_budget $hclk_outside [expr {0.3 * $hclk_period}] {scan_in[16]} {scan_out[16]}
 
 # core reset
-# rst_n is asynchronous at the pin, so its way into the synchronizer (or, in test mode, into every register) gets a bound and no hold check
+# rst_n is asynchronous at the pin, so its way into the synchronizer (or, in test mode, into every register) gets a bound and no hold check.
+# The bound times those register inputs, but with no clock at the pin the timer still lists them as unconstrained endpoints.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

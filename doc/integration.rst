@@ -233,6 +233,37 @@ the block alone, so the chip should keep that much hold margin at the vertex
 inputs. Paths into and out of the memories
 are estimates (est.).
 
+Endpoints without a clocked check
+=================================
+
+A timer's check for unconstrained endpoints lists the endpoints below. None
+of them is untimed by mistake, and ``make views`` fails on any other.
+
+.. table:: Endpoints listed as unconstrained
+
+   =============================================  ============  ===============================
+   Endpoints                                      Modes         Reason
+   =============================================  ============  ===============================
+   ``htrans[0]``, ``hwdata[15:10]``,              ``func``,     read by no register
+   ``hwdata[31:26]``                              ``shift``
+   ``u_cdc.u_core_reset.meta``                    ``func``,     first synchronizer stage of
+                                                  ``shift``     ``rst_n``, bounded from the pin
+   ``u_cdc.u_core_reset_fabric.meta``, the        ``shift``     ``rst_n`` past its
+   ``rst_local`` register of each of the 12                     synchronizer, bounded from the
+   units                                                        pin
+   =============================================  ============  ===============================
+
+Sequential and non-sequential transfers are served alike, so ``htrans[1]``
+alone tells a transfer from idle or busy, and no register field holds
+``hwdata`` bits 15:10 or 31:26. These inputs keep the AHB-Lite budget but load
+nothing inside the block, so there is nothing to time.
+
+The bound on ``rst_n`` given above times the data input of every register
+that the pin reaches. Because the pin has no clock, a timer that counts only
+clocked arrivals still lists these inputs. In ``shift``, ``test_mode`` passes
+``rst_n`` past its synchronizer to the local reset register of every unit and
+to the first stage of the core reset's synchronizer into ``hclk``.
+
 Scan
 ====
 

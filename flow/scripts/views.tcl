@@ -22,6 +22,36 @@ if {$mode eq "func"} {
 }
 read_spef $out/tsu_$corner.spef
 
+# unconstrained endpoints
+# the timer counts only clocked arrivals, so it also lists register inputs that a set_max_delay bounds from a
+# pin with no clock. Those and the unread inputs that the constraints name pass, and any other stops the views.
+if {![info exists ::unread_inputs]} {
+  error "views: the constraints of $mode name no unread_inputs"
+}
+set unread [lmap port $::unread_inputs { get_full_name $port }]
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set untimed [lmap line [split $text "\n"] { if {![string match "  *" $line]} continue; string trim $line }]
+set count 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count
+if {$count != [llength $untimed]} {
+  error "views: check_setup gave $count unconstrained endpoints in $mode and listed [llength $untimed]"
+}
+set unexplained {}
+foreach name $untimed {
+  if {$name in $unread && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]]]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins] || ![llength [find_timing_paths -to $pins -path_delay max]]} {
+    lappend unexplained $name
+  }
+}
+if {[llength $unexplained]} {
+  error "views: [llength $unexplained] of [llength $untimed] unconstrained endpoints in $mode at the $corner corner\
+    are neither unread nor bounded: [join [lrange $unexplained 0 9]]"
+}
+puts "views: $mode $corner: [llength $untimed] unconstrained endpoints, each an unread input or a bounded register input"
+
 # views
 if {$mode eq "func"} {
   write_timing_model -library_name tsu_$corner $out/tsu_$corner.lib
