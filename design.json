@@ -74,7 +74,8 @@
       "+test=deadlock",
       "+test=random",
       "+test=uneven",
-      "+test=adverse"
+      "+test=adverse",
+      "+test=readout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,17 +77,19 @@ specification, and AR-1 and AR-5 are still open.
                     new scissor applied to stalled triangles
                     of the previous draw.
    AR-1   high      256 pairs in every bank, but bank 3 needs   Open. Deeper queues, three arbitration      bench runs ``uneven`` (716
-                    one pair from almost every box-store word   rules and reads during counting were        cycles) and ``adverse`` (743
-                    while bank 2's boxes lie only in the        searched on the cycle model (runs R1 to     cycles, the worst orders found),
-                    second half. The banks drift apart on the   R3); none met 620 with a bound that         goals against 620, listed as
-                    shared read port and the scatter takes      covers every order (specification,          open
-                    about 390 cycles.                           section Replay bandwidth). The figure is
+                    one pair from almost every box-store word   rules, reads during counting and boxes      cycles) and ``adverse`` (743
+                    while bank 2's boxes lie only in the        handed to the banks at counting were        cycles, the worst orders found),
+                    second half. The banks drift apart on the   searched on the cycle model (runs R1 to     goals against 620, listed as
+                    shared read port and the scatter takes      R4); none met 620 with a bound that         open
+                    about 390 cycles.                           covers every order within the memories
+                                                                and the cell ceiling (specification,
+                                                                section Replay bandwidth). The figure is
                                                                 listed as a miss.
-   AR-2   medium    A batch with 352 bin-list words ahead of    None in the design. The specification       not run; the bound is stated in
-                    two standard batches. Batch two later       states that a batch's figure is at least    the specification
-                    cannot write its memories until the first   the figure two batches earlier plus that
-                    batch's read-out ends, and takes about 623  batch's words, less 256.
-                    cycles.
+   AR-2   medium    A batch with 352 bin-list words ahead of    None in the design; the hold-back comes     bench run ``readout``: 631 and
+                    two standard batches. Batch two later       from the stream width. The specification    642 cycles two and three
+                    cannot write its memories until the first   states the figure wherever the read-out     batches behind, 88 and 78 cycles
+                    batch's read-out ends, and takes about 623  keeps pace and measures the hold-back       above the model with the
+                    cycles.                                     apart.                                      read-out freed
    AR-3   low       An end offset of 1,024 in a 10-bit entry    Table entries are 11 bits.                  bench run ``limits``: a bank at
                     wraps to 0 and loses the last tile's list.                                              exactly 1,024 pairs
    AR-4   low       A one-survivor batch whose only tile is     The read-out finds the next non-empty       bench run ``deadlock``: one-

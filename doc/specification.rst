@@ -347,10 +347,11 @@ open item of the design review (AR-1). The bench run ``uneven`` measures 716
 cycles against 620.
 
 The batch figure of a batch runs from the acceptance of its first beat to its
-scatter end, with ``m_bin_tready`` high. The bench measures it on full
-batches of 256 survivors, each behind the batches before it in its run, and
-the requirement holds for every batch of 256 survivors with 256 pairs in each
-bank, alone or in sequence.
+scatter end, with ``m_bin_tready`` high. The requirement holds for every
+batch of 256 survivors with 256 pairs in each bank, alone and in a sequence of
+such batches, wherever the read-out keeps pace (below). The bench measures it
+on full batches of 256 survivors, each behind the batches before it in its
+run.
 
 The cycle model of replay and scatter (``model/replay_model.py``) stands
 beside the reference model. It reproduces the bench's acceptance cycle,
@@ -379,6 +380,15 @@ measures 743 cycles.
    starving banks first, reads during counting,     542       584          617
    64 boxes
    own copy of the boxes in every bank, 20 boxes    542       563          563
+   boxes handed over at counting, fewest pairs      598       719          823
+   first, 32 boxes a batch
+   the same, 48 boxes a batch                       553       575          700
+   the same, 64 boxes a batch                       542       563          607
+   boxes handed over at counting, lowest word       576       597          614
+   first, 40 boxes a batch
+   the same, 64 boxes a batch                       542       563          600
+   boxes handed over at counting, 64 boxes a bank   542       697          713
+   for both batches
    ===============================================  ========  ===========  =========
 
 The one read port bounds every scheme that fills the lists forward, expands
@@ -413,11 +423,40 @@ and 563 behind the orders searched. It takes four memories more than the 14
 of the requirements and drops the two box stores that they name, so it is not
 part of this design.
 
-The read-out bounds every scheme alike. A batch writes a memory only after
-the read-out of the batch two before has left it (section Read-out), so a
-batch two behind one with W bin-list words is held back by W − 256 cycles,
-whatever its replay. A batch of 256 survivors with 256 pairs in every bank
-can hold up to 352 words (AR-2), which costs the batch two later 96 cycles.
+A third route hands each box to the queue of every bank it touches in the
+cycle it is counted, so that a bank holds its first boxes of a batch before
+the scan ends and reads only the rest from the store (run record R4). Each
+bank then needs a queue of its own for each batch in flight, since the next
+batch is counted while the bank still scatters the batch before. With 64
+boxes a batch and bank the search found no order above 607 cycles, and with
+fewer boxes the figure is missed (700 at 48, 823 at 32). One queue of 64
+boxes a bank shared by both batches misses it too (713), because the batch
+before holds the entries that the next batch's first boxes need. Eight queues
+of 64 entries of 20 bits are 10,240 flops, and a trial synthesis of one such
+queue gave 6,129 cells. That is beyond the 15,950 cells between the
+synthesized count (144,050) and the ceiling of 160,000, and no argument that
+bounds the figure for every order was found for the scheme either. No
+scheme searched therefore meets the batch figure with a bound inside the
+design's memories and cell ceiling, and AR-1 stays open.
+
+The read-out limits every scheme alike. A batch writes a memory only after
+the read-out of the batch two before has left it (section Read-out), and the
+bin-list stream sends one word a cycle. A batch of W > 256 words therefore
+holds its memories about W − 256 cycles longer than its scatter takes, and
+the batch two behind it waits. The batch three behind it waits as well,
+since it follows that batch in every bank. This hold-back comes from the
+stream width that the requirements fix, not from the replay, and it is
+measured apart from the batch figure. The bench run ``readout`` places a
+batch of 352 words, the most that 256 survivors with 256 pairs in each bank
+can make (AR-2), behind an all-bank batch and ahead of three more. The
+batches two and three behind it measure 631 and 642 cycles, against 543 and
+564 in the cycle model with the read-out freed (``replay_model.py
+--read-out``), so the hold-back is 88 and 78 cycles. Behind a run of
+352-word batches the model gives 723 cycles a batch, so the hold-back adds
+up over consecutive long batches. In the run ``batch``, whose batches hold
+204 to 265 words, the read-out holds two batches back by 2 and 5 cycles,
+neither of them the worst (577). In ``uneven`` and ``adverse`` it holds no
+batch back, so their figures are the replay's own.
 
 Flow control
 ============

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import replay_orders  # noqa: E402
-from tsu_model import (BANK_PAIRS, Config, Segment, decide, gradient_products, pack_beat,  # noqa: E402
+from tsu_model import (BANK_PAIRS, Config, Segment, bin_words, decide, gradient_products, pack_beat,  # noqa: E402
                        pack_bin_word, reciprocal, round_half_even, run, signed_area, unpack_beat)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -649,6 +649,28 @@ def random_run(rng):
     return stream.finish()
 
 
+def long_lists(rng):
+    # 96 tiles of nine pairs (two words each) in rows 0 to 5 and 160 tiles of one pair, 352 bin-list words,
+    # the most that 256 survivors with 256 pairs in each bank can make
+    boxes = [(column, column, row, row) for row in range(6, 16) for column in range(16)]
+    for row in range(6):
+        boxes += [(0, 15, row, row)] * 8
+        boxes += [(column, column + 1, row, row) for column in range(0, 16, 2)]
+    rng.shuffle(boxes)
+    return boxes
+
+
+def readout(rng):
+    # the batch two behind a 352-word batch waits for that batch's read-out (AR-2)
+    orders = [[four_pair_box(rng, "all") for _ in range(256)], long_lists(rng)]
+    orders += [[four_pair_box(rng, "all") for _ in range(256)] for _ in range(3)]
+    stream = Stream(rng)
+    for boxes in orders:
+        for box in boxes:
+            stream.beat(boxed(rng, box))
+    return stream.finish()
+
+
 RUNS = {
     "workload": (workload, 101),
     "batch": (batch, 202),
@@ -661,6 +683,7 @@ RUNS = {
     "random": (random_run, 909),
     "uneven": (uneven, 1010),
     "adverse": (adverse, 1111),
+    "readout": (readout, 1212),
 }
 
 
@@ -704,6 +727,9 @@ def check_run(name, segments, result):
         assert len(full) == len(result.batches) == 4
     if name == "adverse":
         assert len(full) == len(result.batches) == 7
+    if name == "readout":
+        assert len(full) == len(result.batches) == 5
+        assert len(bin_words(result.batches[1].boxes)) == 352
     if name == "limits":
         assert {"bank", "count", "overflow", "tlast", "reject tlast", "flush"} <= reasons, reasons
         assert any(BANK_PAIRS in batch.pairs and len(batch.boxes) == 256 for batch in result.batches)

@@ -43,6 +43,11 @@ class Scheme:
     early: bool = False
     private: bool = False
     latency: int = 3
+    handoff: bool = False
+    sync: bool = False
+    shared: bool = False
+    # entries that a shared queue keeps for the batch before, whose reads would otherwise find no room
+    reserve: int = 16
 
 
 PRESENT = Scheme()
@@ -74,6 +79,10 @@ class Prepared:
         self.word_bank = [[[pairs[n][b] for n in (2 * w, 2 * w + 1) if n < self.count and pairs[n][b]]
                            for b in range(BANKS)] for w in range(words)]
         self.word_pairs = [[sum(q) for q in self.word_bank[w]] for w in range(words)]
+        # the same with survivor numbers, for banks that took the word's first box from the counting stage
+        self.word_bank_numbered = [[[(n, pairs[n][b]) for n in (2 * w, 2 * w + 1) if n < self.count and pairs[n][b]]
+                                    for b in range(BANKS)] for w in range(words)]
+        self.pairs = pairs
         quads = (self.count + 3) // 4
         self.quad_bank = [[[pairs[n][b] for n in range(4 * w, min(4 * w + 4, self.count)) if pairs[n][b]]
                            for b in range(BANKS)] for w in range(quads)]
@@ -83,6 +92,7 @@ class Bank:
     def __init__(self, scheme):
         self.queue = []
         self.free = scheme.depth
+        self.frees = [scheme.depth, scheme.depth]
         self.work = 0
         self.arriving = 0
         self.short = True
@@ -102,6 +112,10 @@ class Bank:
         self.mem_busy = [False, False]
         self.mem_done = False
         self.release_parity = 0
+
+
+def queued(bank, batch_parity):
+    return sum(1 for entry in bank.queue if entry[0] % 2 == batch_parity)
 
 
 class Readout:
@@ -235,6 +249,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
     asked = [[False] * BANKS for _ in range(2)]
     chosen = [None, None]
     held_events = {}
+    store_from = [[None, None] for _ in range(BANKS)]
     scan_done_at = [None, None]
     done_batches = 0
 
@@ -327,18 +342,30 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
         for b in range(BANKS):
             need = (scheme.margin + 2 * (asked[0][b] or asked[1][b]) + 2 * (take1[b] is not None) + landing[b] +
                     arriving[b])
-            new_room.append(banks[b].free >= need)
+            free = banks[b].frees[fetch_parity[b]] if scheme.handoff else banks[b].free
+            new_room.append(free >= need)
 
         # banks
         queue_short = [bank.short for bank in banks]
         mem_release = out.flush
         rot_release = out.rot_release
         rot_full = [bank.rot_held for bank in banks]
+        start_ok = []
+        for bank in banks:
+            finishing = bank.state == "done" or (bank.state == "run" and bank.loop_last)
+            move_out = finishing and (not bank.rot_held or bank.rot_done)
+            mem_free = (not bank.mem_busy[bank.in_parity]) or (bank.mem_done and
+                                                               bank.release_parity == bank.in_parity)
+            start_ok.append((bank.state == "empty" or move_out) and bank.count_held[bank.in_parity] and mem_free)
         for b, bank in enumerate(banks):
             pushes = []
             if bank.replay is not None:
                 batch, word = bank.replay
-                pushes = [[batch, q] for q in prepared[batch].word_bank[word][b]]
+                if scheme.handoff:
+                    from_box = store_from[b][batch % 2]
+                    pushes = [[batch, q] for n, q in prepared[batch].word_bank_numbered[word][b] if n >= from_box]
+                else:
+                    pushes = [[batch, q] for q in prepared[batch].word_bank[word][b]]
             while bank.flight and bank.flight[0][0] == cycle:
                 _, batch, word = bank.flight.pop(0)
                 pushes += [[batch, q] for q in prepared[batch].quad_bank[word][b]]
@@ -347,17 +374,29 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
             mem_free = (not bank.mem_busy[bank.in_parity]) or (bank.mem_done and
                                                                bank.release_parity == bank.in_parity)
             move_in = (bank.state == "empty" or move_out) and bank.count_held[bank.in_parity] and mem_free
+            if scheme.sync and move_in:
+                # every bank starts a batch in the same cycle
+                move_in = all(start_ok)
             base = bank.total[bank.in_parity] if move_in else bank.emit_left
-            emit = bool(bank.queue) and base != 0 and (move_in or bank.state == "run")
+            if move_in:
+                run_batch = bank.held_batch[bank.in_parity]
+            else:
+                run_batch = bank.run_batch
+            if scheme.handoff:
+                heads = [i for i, entry in enumerate(bank.queue) if entry[0] == run_batch]
+                head_index = heads[0] if heads else None
+            else:
+                head_index = 0 if bank.queue else None
+            emit = head_index is not None and base != 0 and (move_in or bank.state == "run")
             final = base == 1
             if move_in:
                 bank.run_batch = bank.held_batch[bank.in_parity]
             if emit:
-                head = bank.queue[0]
+                head = bank.queue[head_index]
                 assert head[0] == bank.run_batch, (cycle, b, head, bank.run_batch)
                 head[1] -= 1
                 if head[1] == 0:
-                    bank.queue.pop(0)
+                    bank.queue.pop(head_index)
                 batch = bank.run_batch
                 w = cycle + timing.write
                 if result.first_write[batch] is None:
@@ -401,6 +440,11 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
             bank.short = bank.work < scheme.short
             bank.work = new_work
             bank.arriving = sum(q for _, q in pushes)
+            if scheme.handoff:
+                if scheme.shared:
+                    bank.frees = [scheme.depth - len(bank.queue)] * 2
+                else:
+                    bank.frees = [scheme.depth - queued(bank, p) for p in range(2)]
             bank.free = scheme.depth - len(bank.queue)
             bank.replay = take2[b]
 
@@ -467,7 +511,29 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
             w = n // 2
             if n == 0:
                 counting[p] = True
-            if not scheme.early or n % 2 or n == prepared[k].count - 1:
+            if scheme.handoff:
+                if n == 0:
+                    for b in range(BANKS):
+                        store_from[b][p] = None
+                for b in range(BANKS):
+                    q = prepared[k].pairs[n][b]
+                    if not q:
+                        continue
+                    room_left = banks[b].frees[p] > (scheme.reserve if scheme.shared else 0)
+                    if store_from[b][p] is None and room_left:
+                        banks[b].queue.append([k, q])
+                        banks[b].frees[p] -= 1
+                        if scheme.shared:
+                            banks[b].frees[1 - p] -= 1
+                        banks[b].work += q
+                    elif store_from[b][p] is None:
+                        store_from[b][p] = n
+                if n % 2 or n == prepared[k].count - 1:
+                    for b in range(BANKS):
+                        from_box = store_from[b][p]
+                        if from_box is not None and any(m >= from_box for m, _ in prepared[k].word_bank_numbered[w][b]):
+                            maps[b][p] |= 1 << w
+            elif not scheme.early or n % 2 or n == prepared[k].count - 1:
                 for b in range(BANKS):
                     if prepared[k].word_bank[w][b]:
                         maps[b][p] |= 1 << w
@@ -505,6 +571,7 @@ BENCH = {
     "batch": [(71, 358, 613), (327, 614, 884), (583, 891, 1146), (859, 1162, 1428), (1130, 1426, 1688),
               (1394, 1706, 1969), (1674, 1967, 2232), (1935, 2247, 2512), (2215, 2510, 2768), (2478, 2790, 3054)],
     "uneven": [(71, 358, 613), (327, 614, 998), (583, 891, 1299), (859, 1276, 1555)],
+    "readout": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1235, 1490), (1122, 1509, 1764)],
 }
 BENCH_ORIGIN = 71
 
@@ -597,6 +664,15 @@ CANDIDATES = {
     "p16": Scheme("p: own copy in every bank, 16 boxes", depth=16, private=True),
     "p20": Scheme("p: own copy in every bank, 20 boxes", depth=20, private=True),
     "p24": Scheme("p: own copy in every bank, 24 boxes", depth=24, private=True),
+    "h32": Scheme("h: hand-off, fewest pairs first, 32 boxes", "urgent", depth=32, short=1 << 20, handoff=True),
+    "h48": Scheme("h: hand-off, fewest pairs first, 48 boxes", "urgent", depth=48, short=1 << 20, handoff=True),
+    "h64": Scheme("h: hand-off, fewest pairs first, 64 boxes", "urgent", depth=64, short=1 << 20, handoff=True),
+    "hs64": Scheme("h: hand-off, same start, fewest pairs first, 64 boxes", "urgent", depth=64, short=1 << 20,
+                   handoff=True, sync=True),
+    "hl40": Scheme("h: hand-off, lowest first, 40 boxes", depth=40, short=1 << 20, handoff=True),
+    "hl64": Scheme("h: hand-off, lowest first, 64 boxes", depth=64, short=1 << 20, handoff=True),
+    "hr64": Scheme("h: hand-off, 64 boxes in one queue a bank", "urgent", depth=64, short=1 << 20, handoff=True,
+                   shared=True),
 }
 
 
@@ -616,6 +692,20 @@ def self_test():
     return 1 if failures else 0
 
 
+def read_out_hold():
+    # each bench run's figures with the read-out's limit and with the read-out freed, and a run of 352-word
+    # batches, whose read-out the bin-list stream cannot keep pace with
+    import gen_cases
+    rng = random.Random(1)
+    long_run = [gen_cases.long_lists(rng) for _ in range(6)]
+    runs = [(name, run_batches(name)) for name in list(BENCH) + ["adverse"]] + [("352 words each", long_run)]
+    for name, batches in runs:
+        held = simulate(batches, PRESENT, TIMING).figures
+        freed = simulate(batches, PRESENT, REPLAY_ONLY).figures
+        print(f"{name:16s} with read-out {held}")
+        print(f"{'':16s} read-out freed {freed}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
@@ -625,9 +715,13 @@ def main():
     parser.add_argument("--steps", type=int, default=150)
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--orders", action="store_true")
+    parser.add_argument("--read-out", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
+    if args.read_out:
+        read_out_hold()
+        return 0
     scheme = CANDIDATES[args.scheme]
     if args.search:
         out = search(scheme, args.randoms, steps=args.steps, workers=args.workers)

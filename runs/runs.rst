@@ -54,7 +54,7 @@ is not a figure of that stage.
           (release 1.0)       release                                  passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
-Runs R1 to R3 are searches on the cycle model of replay and scatter
+Runs R1 to R4 are searches on the cycle model of replay and scatter
 (``model/replay_model.py``), which reproduces the bench's batches exactly.
 Each gives the worst batch figure found for a replay scheme, in cycles,
 against the specification's 620.
@@ -72,5 +72,10 @@ against the specification's 620.
    R3     reads during counting, 64 boxes           542    584          617        R3
    R3     own copy in every bank (outside the       542    563          563        R3
           requirements)
+   R4     hand-off at counting, 64 boxes a batch    542    563          607        R4
+          and bank (beyond the cell ceiling)
+   R4     hand-off at counting, 48 boxes a batch    553    575          700        R4
+   R4     hand-off at counting, lowest first, 40    576    597          614        R4
+          boxes a batch
    =====  ========================================  =====  ===========  =========  ==========
 

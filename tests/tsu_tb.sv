@@ -135,6 +135,7 @@ module tsu_tb;
   int bin_batches = 0;
   int batch_first_record [MAX_BATCHES + 1];
   int batch_pairs [MAX_BATCHES][4];
+  int batch_words [MAX_BATCHES];
 
   // progress
   int errors = 0;
@@ -565,10 +566,12 @@ module tsu_tb;
     bin_batches = 0;
     for (int b = 0; b < MAX_BATCHES && b <= record_batches; b++) begin
       batch_pairs[b] = '{0, 0, 0, 0};
+      batch_words[b] = 0;
     end
     for (int w = 0; w < bin_count; w++) begin
       if (bin_batches < MAX_BATCHES) begin
         batch_pairs[bin_batches][bin_mem[w][73:72]] += $countones(bin_mem[w][71:64]);
+        batch_words[bin_batches]++;
       end
       if (bin_mem[w][88:81] != '0) begin
         fail_now($sformatf("case %s: bin-list word %0d has bits set above tlast (bit 80)", name, w));
@@ -1459,8 +1462,8 @@ module tsu_tb;
       end
       first_beat = (b == 0) ? 0 : record_beat[batch_first_record[b] - 1] + 1;
       cycles = last_write[b] - longint'(accept_cycle[first_beat]);
-      $display("NOTE batch %0d: beat %0d accepted at cycle %0d, scatter %0d to %0d, %0d cycles",
-               b, first_beat, accept_cycle[first_beat], first_write[b], last_write[b], cycles);
+      $display("NOTE batch %0d: beat %0d accepted at cycle %0d, scatter %0d to %0d, %0d cycles, %0d bin-list words",
+               b, first_beat, accept_cycle[first_beat], first_write[b], last_write[b], cycles, batch_words[b]);
       if (cycles > worst) begin
         worst = cycles;
       end
@@ -1977,6 +1980,7 @@ module tsu_tb;
       "batch": run_batch("batch");
       "uneven": run_batch("uneven");
       "adverse": run_batch("adverse");
+      "readout": run_batch("readout");
       "backpressure": run_backpressure();
       "reject": run_plain("reject", 1'b0);
       "limits": run_plain("limits", 1'b1);
