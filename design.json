@@ -75,7 +75,8 @@
       "+test=random",
       "+test=uneven",
       "+test=adverse",
-      "+test=readout"
+      "+test=readout",
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,10 @@ kept one touch-map bit a box-store word and let a bank ask for boxes only
 below 20 queued pairs was reviewed the same way, which gave AR-1 to AR-4.
 After the cycle model of replay, the specification's treatment of the batch
 figure was read by one reader with only the requirements and the
-specification, which gave AR-5 to AR-9. Every fix below is part of the
-specification, and AR-1 and AR-5 are still open.
+specification, which gave AR-5 to AR-9. After run R4 the batch figure's
+definition, the replay schemes and the reasons for the gates that the bench
+does not judge were read the same way, which gave AR-10 to AR-15. Every fix
+below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
 
 .. table:: Review findings
 
@@ -115,6 +117,34 @@ specification, and AR-1 and AR-5 are still open.
    AR-9   low       Queue space had no stated rule, and one-    The room rule is stated: free entries at    specification, section Replay
                     pair boxes fill the 16-box queue before     least four above the boxes on their way,    and scatter
                     the 24-pair threshold.                      two for each word asked or being read.
+   AR-10  medium    The search put each order only alone and    Open, part of AR-1. The model runs every    bench run ``sequence`` (811
+                    twice between all-bank batches. AR-1's      order in every sequence of up to six        cycles), goal against 620,
+                    order twice, an all-bank batch and three    batches (``replay_model.py                  listed as open;
+                    times measures 811, and the constructed     --sequences``), and the specification       ``replay_model.py --sequences``
+                    orders reach 812, against 753 in the        states that the table comes from the
+                    table.                                      shorter sequences.
+   AR-11  medium    "Wherever the read-out keeps pace" could    The figure is judged as measured, except    specification, section Replay
+                    not be checked: with at most 256 words a    for a batch two or three behind a batch     bandwidth; bench run ``readout``
+                    batch, one sequence measured 625 against    of more than 256 bin-list words, whose      (631 and 642, reported apart)
+                    620 with the read-out freed, another 614    figure is reported apart.
+                    against 622.
+   AR-12  low       Section Read-out bounded a batch's figure   Stated as a bound on the start of the       specification, section Read-out
+                    by the figure two before plus its words     batch's scatter.
+                    less 256, but ``readout`` measures 631
+                    where that gives 638.
+   AR-13  low       The status crossing's gates were called     The reason is stated: they open only in     specification, section Scan and
+                    never idle, yet they open only in a load    the load cycle of every handshake round,    clock gating; the bench's gate
+                    cycle, once in 10 to 15 cycles.             which runs whether or not the status        check
+                                                                changes, so they open in every idle
+                                                                window.
+   AR-14  low       The 160,000-cell ceiling that rules out     The ceiling is named as the sign-off        specification, section Replay
+                    the hand-off scheme had no source in the    limits' (twice the planned 80,000), and     bandwidth
+                    specification.                              the missing bound is named as enough to
+                                                                keep the scheme out.
+   AR-15  low       An evenly spread batch behind a batch of    The restriction to sequences of evenly      specification, section Replay
+                    1,024 pairs in bank 0 measures 1,502        spread batches is stated with its reason.   bandwidth
+                    cycles under any scheme, and the
+                    restriction was not stated.
    =====  ========  ==========================================  ==========================================  ==================================
 
 Checked and found sound in the first reading: the macro area of 9,174 um2 and

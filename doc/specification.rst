@@ -331,9 +331,10 @@ end.
 The read-out finds the next non-empty tile from each bank's 64-bit tile map in
 one cycle and sends one word a cycle within a batch. A batch writes a memory
 only after the read-out of the batch two before has left it, so a batch's
-figure is at least the figure of the batch two before, plus that batch's
-bin-list words, less 256. The standard workload of four primitives a tile
-sends 256 words a batch and is not held back this way.
+scatter cannot start before the read-out of the batch two before has sent its
+last word, which is at least that batch's bin-list words in cycles after its
+scatter end. The standard workload of four primitives a tile sends 256 words
+a batch and is not held back this way.
 
 Replay bandwidth
 ----------------
@@ -347,22 +348,33 @@ open item of the design review (AR-1). The bench run ``uneven`` measures 716
 cycles against 620.
 
 The batch figure of a batch runs from the acceptance of its first beat to its
-scatter end, with ``m_bin_tready`` high. The requirement holds for every
+scatter end, with ``m_bin_tready`` high. The requirement applies to every
 batch of 256 survivors with 256 pairs in each bank, alone and in a sequence of
-such batches, wherever the read-out keeps pace (below). The bench measures it
-on full batches of 256 survivors, each behind the batches before it in its
-run.
+such batches, as the bench measures it, with one exception: a batch two or
+three behind a batch of more than 256 bin-list words is held back by the
+read-out (below), and its figure is reported apart. Both limits of the
+sequence are fixed by the architecture the requirements give. A batch of
+other shape ahead holds a bank for as many cycles as it has pairs there (up
+to 1,024, so an evenly spread batch behind a batch of 1,024 pairs in one bank
+measures about 1,500 cycles under any replay), and the bin-list stream sends
+one word a cycle. The bench measures the figure on full batches of 256
+survivors, each behind the batches before it in its run.
 
 The cycle model of replay and scatter (``model/replay_model.py``) stands
 beside the reference model. It reproduces the bench's acceptance cycle,
-scatter start, scatter end and figure of every batch of the runs ``batch``
-and ``uneven`` exactly, and its self-test fails on a drift of more than two
-cycles. Each replay scheme below was searched on it with 23 constructed
-orders and 400 random evenly spread orders, each alone and twice between
-all-bank batches, and then by mutation from the worst orders
-(``replay_model.py --search``, run record R1 and the two after it). The bench
-run ``adverse`` holds the worst orders found for the present scheme and
-measures 743 cycles.
+scatter start, scatter end and figure of every batch of the runs ``batch``,
+``uneven``, ``readout`` and ``sequence`` exactly, and its self-test fails on
+a drift of more than two cycles. Each replay scheme below was searched on it
+with 23 constructed orders and 400 random evenly spread orders, each alone
+and twice between all-bank batches, and then by mutation from the worst
+orders (``replay_model.py --search``, run records R1 to R4). The bench run
+``adverse`` holds the worst orders found so for the present scheme and
+measures 743 cycles. Longer sequences are slower still. Run in every
+sequence of up to six batches, each the order or an all-bank batch
+(``replay_model.py --sequences``), the constructed and worst orders take the
+present scheme to 812 cycles, and the bench run ``sequence`` measures 811 on
+AR-1's order in its slowest such sequence (twice, an all-bank batch, three
+times). The table's figures come from the shorter sequences.
 
 .. table:: Worst batch figure found for each replay scheme
 
@@ -434,8 +446,9 @@ boxes a bank shared by both batches misses it too (713), because the batch
 before holds the entries that the next batch's first boxes need. Eight queues
 of 64 entries of 20 bits are 10,240 flops, and a trial synthesis of one such
 queue gave 6,129 cells. That is beyond the 15,950 cells between the
-synthesized count (144,050) and the ceiling of 160,000, and no argument that
-bounds the figure for every order was found for the scheme either. No
+synthesized count (144,050) and the ceiling of 160,000 cells of the sign-off
+limits (twice the planned 80,000), and no argument that bounds the figure for
+every order was found for the scheme either, which alone keeps it out. No
 scheme searched therefore meets the batch figure with a bound inside the
 design's memories and cell ceiling, and AR-1 stays open.
 
@@ -453,10 +466,13 @@ batches two and three behind it measure 631 and 642 cycles, against 543 and
 564 in the cycle model with the read-out freed (``replay_model.py
 --read-out``), so the hold-back is 88 and 78 cycles. Behind a run of
 352-word batches the model gives 723 cycles a batch, so the hold-back adds
-up over consecutive long batches. In the run ``batch``, whose batches hold
-204 to 265 words, the read-out holds two batches back by 2 and 5 cycles,
-neither of them the worst (577). In ``uneven`` and ``adverse`` it holds no
-batch back, so their figures are the replay's own.
+up over consecutive long batches. The read-out also shifts figures by a few
+cycles where no batch is long, either way, because it moves the cycle at
+which a parity frees and so the acceptance of the batch two later. In the run
+``batch`` (204 to 265 words a batch) the model gives 542 to 581 cycles with
+the read-out freed against the measured 542 to 577, and in ``uneven`` and
+``adverse`` the same figures either way. The requirement is judged on the
+measured figure.
 
 Flow control
 ============
@@ -628,10 +644,12 @@ Every register group sits behind ``tsu_clock_gate``, whose test enable is
 ``scan_en``. Each macro's clock is gated by its own access.
 
 The gates of the status crossing (``u_status_gate``, ``u_status_hold_gate``
-and ``u_copy_gate`` in ``tsu_cdc``) are never idle. The core side starts the
-next status transfer as soon as the acknowledge of the last one returns,
-whether or not the status has changed, so the request, the hold register and
-the fabric copy are clocked on every round of the handshake.
+and ``u_copy_gate`` in ``tsu_cdc``) open only in the cycle that loads their
+registers, once every round of the status handshake (about 10 to 15 ``clk``
+cycles). The core side starts the next round as soon as the acknowledge of
+the last one returns, whether or not the status has changed, so these gates
+open in every idle window and the bench does not judge them. Sending the
+status only when it changes would need a compare of its 98 bits.
 
 Unit interfaces
 ===============

@@ -671,6 +671,18 @@ def readout(rng):
     return stream.finish()
 
 
+def sequence(rng):
+    # the uneven order of AR-1 in the sequence that the cycle model found slowest for it: twice, an all-bank
+    # batch, then three times
+    orders = [replay_orders.ar1(rng), replay_orders.ar1(rng), [four_pair_box(rng, "all") for _ in range(256)]]
+    orders += [replay_orders.ar1(rng) for _ in range(3)]
+    stream = Stream(rng)
+    for boxes in orders:
+        for box in boxes:
+            stream.beat(boxed(rng, box))
+    return stream.finish()
+
+
 RUNS = {
     "workload": (workload, 101),
     "batch": (batch, 202),
@@ -684,6 +696,7 @@ RUNS = {
     "uneven": (uneven, 1010),
     "adverse": (adverse, 1111),
     "readout": (readout, 1212),
+    "sequence": (sequence, 1313),
 }
 
 
@@ -727,6 +740,8 @@ def check_run(name, segments, result):
         assert len(full) == len(result.batches) == 4
     if name == "adverse":
         assert len(full) == len(result.batches) == 7
+    if name == "sequence":
+        assert len(full) == len(result.batches) == 6
     if name == "readout":
         assert len(full) == len(result.batches) == 5
         assert len(bin_words(result.batches[1].boxes)) == 352

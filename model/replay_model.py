@@ -572,6 +572,8 @@ BENCH = {
               (1394, 1706, 1969), (1674, 1967, 2232), (1935, 2247, 2512), (2215, 2510, 2768), (2478, 2790, 3054)],
     "uneven": [(71, 358, 613), (327, 614, 998), (583, 891, 1299), (859, 1276, 1555)],
     "readout": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1235, 1490), (1122, 1509, 1764)],
+    "sequence": [(71, 358, 735), (327, 614, 1041), (583, 1013, 1297), (981, 1319, 1696), (1287, 1575, 2002),
+                 (1543, 1974, 2354)],
 }
 BENCH_ORIGIN = 71
 
@@ -601,6 +603,23 @@ def figure(scheme, boxes, sequence=True, timing=REPLAY_ONLY):
     if sequence:
         return max(simulate([background(1), boxes, boxes, background(2)], scheme, timing).figures)
     return simulate([boxes], scheme, timing).figures[0]
+
+
+def pattern_figure(scheme, boxes, length=6, timing=REPLAY_ONLY):
+    # every sequence of up to length batches, each the order or an all-bank batch, with the order at least once
+    worst = (0, "")
+    for size in range(1, length + 1):
+        for mask in range(1, 1 << size):
+            batches = [boxes if (mask >> i) & 1 else background(i) for i in range(size)]
+            value = max(simulate(batches, scheme, timing).figures)
+            shape = "".join("X" if (mask >> i) & 1 else "A" for i in range(size))
+            worst = max(worst, (value, shape))
+    return worst
+
+
+def _pattern(args):
+    scheme, name, boxes = args
+    return pattern_figure(scheme, boxes), name
 
 
 def _score(args):
@@ -716,6 +735,7 @@ def main():
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--orders", action="store_true")
     parser.add_argument("--read-out", action="store_true")
+    parser.add_argument("--sequences", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
@@ -723,6 +743,17 @@ def main():
         read_out_hold()
         return 0
     scheme = CANDIDATES[args.scheme]
+    if args.sequences:
+        import multiprocessing
+        import replay_orders
+        named = list(replay_orders.constructed().items()) + list(replay_orders.WORST.items())
+        with multiprocessing.Pool(args.workers) as pool:
+            found = pool.map(_pattern, [(scheme, name, boxes) for name, boxes in named])
+        for (value, shape), name in found:
+            print(f"{name:40s} {value:4d}  {shape}")
+        (value, shape), name = max(found)
+        print(f"{scheme.name}: worst over sequences of up to six batches {value} ({name}, {shape})")
+        return 0
     if args.search:
         out = search(scheme, args.randoms, steps=args.steps, workers=args.workers)
         print(f"{scheme.name}: worst single {out['worst single']}, worst sequence {out['worst sequence']}, "

@@ -150,6 +150,11 @@ max = 620
 figure = "bench_adverse_batch_cycles"
 max = 620
 
+# the uneven order in the slowest sequence of up to six batches that the replay model found for it
+[[goal]]
+figure = "bench_sequence_batch_cycles"
+max = 620
+
 # clock gates that the bench judges closed in idle windows (all but the status crossing's three)
 [[goal]]
 figure = "bench_clock_gates_judged"

@@ -1981,6 +1981,7 @@ module tsu_tb;
       "uneven": run_batch("uneven");
       "adverse": run_batch("adverse");
       "readout": run_batch("readout");
+      "sequence": run_batch("sequence");
       "backpressure": run_backpressure();
       "reject": run_plain("reject", 1'b0);
       "limits": run_plain("limits", 1'b1);
