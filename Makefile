@@ -284,7 +284,7 @@ pin-order-fails: $(PINS_FILE)
 
 # the hand-off package: the views and reports of the last make views, the documents that the chip team
 # works from, the open items, and checksums with the version and commit
-RELEASE = 1.0
+RELEASE = 1.1
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending
 .PHONY: handoff

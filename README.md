@@ -9,7 +9,7 @@ up to 256 into bin lists for 256 tiles of 64 x 64 pixels. Records leave on a
 scissor, cull and batch controls. It is one flat ASAP7 hard macro with 14 SRAM
 macros, clocked at 1.475 GHz.
 
-![Routed layout, run P17](doc/layout.png)
+![Routed layout, run P18](doc/layout.png)
 
 The layout is routed and streamed to GDS. Release 1.0 (commit e1f5157) was
 built from a clean checkout and put through the whole sign-off as run S4, on
@@ -106,7 +106,7 @@ clean checkout the release took 2 h 28 min with three cores and at most
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
 | `make release` | `make signoff`, then `make handoff` |
-| `make handoff` | the hand-off package `build/handoff/tsu-1.0.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit |
 | `make picture` | `doc/layout.png` from the final layout |
 
 Build results go to `build/`. Stages are rerun when the content of their
