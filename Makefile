@@ -143,7 +143,7 @@ final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
 	$(call stamp,$(STAMPS)/place.sha $(RESULTS)/3_place.odb $(FLOW_SETTINGS) flow/scripts/post_cts.tcl \
-	  flow/scripts/port_buffers.tcl)
+	  flow/scripts/port_buffers.tcl flow/scripts/clock_skew.tcl)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(ORFS) clean_cts clean_route clean_finish
@@ -162,7 +162,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 # repairs on the routed database with extracted wires: slew and load with no port held constant, clock
 # skew, then setup and hold at both corners; changed nets are routed again, and the limits are reported
 # at each corner, each in its own session
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrical.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrical.tcl clock_skew.tcl)
 ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5
 ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
 ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \

@@ -69,6 +69,7 @@ export CTS_ARGS = -repair_clock_nets -sink_clustering_enable -sink_clustering_si
   -buf_list {$(CTS_BUF_LIST)} -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export CTS_SKEW_TARGET_PS = 27
 # repairs keep slack, slew and load in hand for the routed wires: in run P12 setup came out 1.2 ps short of
 # the estimates, in run P13 sign-off read 2.8 ps of hold missing where the estimate kept 10 ps, and the scan
 # enable's buffer tree reached 0.372 ns of slew against 0.32

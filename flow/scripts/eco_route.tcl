@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(LAYER_RC)
 source [file join [file dirname [info script]] control_nets.tcl]
+source [file join [file dirname [info script]] clock_skew.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -21,21 +22,6 @@ proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
   read_spef $::env(SPEF)
-}
-
-# clk arrivals at the registers at the slow corner, as the clock report takes them
-proc clock_arrivals {} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical * -filter "is_register_clock == true"] {
-    if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0} {
-      continue
-    }
-    if {[string match fake* [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
-      continue
-    }
-    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
-  }
-  return [lsort -real -index 1 $arrivals]
 }
 
 proc worst_slack {corner check} {
@@ -125,53 +111,6 @@ proc repair_limits {before} {
   }
 }
 
-# clock skew: routing makes the small leaves under the root faster than the tree builder's estimate
-# made them, so the buffers of the earliest leaves go to a higher threshold voltage, which slows them
-# without moving a pin
-proc repair_skew {round} {
-  set target $::env(SKEW_TARGET_PS)
-  set next_vt {_SL _L _L _R}
-  set arrivals [clock_arrivals]
-  set late [lindex $arrivals end 1]
-  set floor [expr {$late - $target}]
-  set drivers {}
-  foreach entry $arrivals {
-    lassign $entry pin arrival
-    if {$arrival >= $floor} {
-      break
-    }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_property $driver instance]
-    # a register behind a clock gate is slowed at the buffer ahead of the gate
-    if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} {
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]] \
-        -filter "direction == output"]
-      set cell [get_property $driver instance]
-    }
-    dict set drivers [get_full_name $cell] [get_property [get_property $cell liberty_cell] name]
-  }
-  set swapped 0
-  dict for {name master} $drivers {
-    if {![regexp {^BUF.*_ASAP7_75t(_SL|_L)$} $master -> vt]} {
-      continue
-    }
-    # a buffer whose registers come within 8 ps of the latest, about what one swap adds, stays as it is
-    set latest 0.0
-    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
-    }
-    if {$latest > $late - 8.0} {
-      continue
-    }
-    set slower [regsub "${vt}\$" $master [dict get $next_vt $vt]]
-    replace_cell [get_cells $name] [get_lib_cells */$slower]
-    puts "eco skew round $round: $name $master -> $slower"
-    incr swapped
-  }
-  return $swapped
-}
-
 # a round repairs what the extracted wires show, then legalizes and routes what changed; the cells
 # that it adds are timed on estimated wires until the next extraction, so rounds go on while a limit
 # or a margin is missed
@@ -186,7 +125,7 @@ for {set round 0} {$round < 3} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_limits $before
-  while {[repair_skew $round]} {}
+  while {[repair_skew $round $::env(SKEW_TARGET_PS)]} {}
 
   # setup and hold at both corners
   foreach {check margin} [list max $::env(SETUP_MARGIN) min $::env(HOLD_MARGIN)] {

@@ -2,6 +2,15 @@
 set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC_FILE)
 estimate_parasitics -placement
+
+# the tree builder's skew is its own estimate; early leaves are slowed to the project's limit here, and
+# routing moves them again, which the eco stage repairs on extracted wires
+source [file join [file dirname [info script]] clock_skew.tcl]
+set round 0
+while {[repair_skew $round $::env(CTS_SKEW_TARGET_PS)]} {
+  estimate_parasitics -placement
+  incr round
+}
 repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
