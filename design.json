@@ -66,7 +66,6 @@
       "+test=workload",
       "+test=batch",
       "+test=backpressure",
-      "+test=reject",
       "+test=limits",
       "+test=config",
       "+test=ahb",
@@ -75,8 +74,7 @@
       "+test=random",
       "+test=uneven",
       "+test=adverse",
-      "+test=readout",
-      "+test=sequence"
+      "+test=readout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,7 @@ below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
                     new scissor applied to stalled triangles
                     of the previous draw.
    AR-1   high      256 pairs in every bank, but bank 3 needs   Open. Deeper queues, three arbitration      bench runs ``uneven`` (716
-                    one pair from almost every box-store word   rules, reads during counting and boxes      cycles) and ``adverse`` (743
+                    one pair from almost every box-store word   rules, reads during counting and boxes      cycles) and ``adverse`` (811
                     while bank 2's boxes lie only in the        handed to the banks at counting were        cycles, the worst orders found),
                     second half. The banks drift apart on the   searched on the cycle model (runs R1 to     goals against 620, listed as
                     shared read port and the scatter takes      R4); none met 620 with a bound that         open
@@ -101,7 +101,7 @@ below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
                     word touching two of them, then 64 one-row                                                  (``replay_orders.starved_bank``,
                     boxes over columns 0 to 12. Banks 1 to 3                                                    seed 5): 629 cycles alone, 657
                     always hold a lower word and have room, so                                                  in sequence; ``adverse`` holds
-                    bank 0 gets no word before word 96.                                                         worse orders (743)
+                    bank 0 gets no word before word 96.                                                         worse orders (811)
    AR-6   high      The bound of section Replay bandwidth was   The bound is stated with its assumptions    specification, section Replay
                     said to rule out every scheme that reads    (lists filled forward, boxes in survivor    bandwidth
                     from the close, but it gives 590 cycles     order, reads from the close), as 590
@@ -117,9 +117,9 @@ below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
    AR-9   low       Queue space had no stated rule, and one-    The room rule is stated: free entries at    specification, section Replay
                     pair boxes fill the 16-box queue before     least four above the boxes on their way,    and scatter
                     the 24-pair threshold.                      two for each word asked or being read.
-   AR-10  medium    The search put each order only alone and    Open, part of AR-1. The model runs every    bench run ``sequence`` (811
-                    twice between all-bank batches. AR-1's      order in every sequence of up to six        cycles), goal against 620,
-                    order twice, an all-bank batch and three    batches (``replay_model.py                  listed as open;
+   AR-10  medium    The search put each order only alone and    Open, part of AR-1. The model runs every    bench run ``adverse``, which
+                    twice between all-bank batches. AR-1's      order in every sequence of up to six        now ends with that sequence
+                    order twice, an all-bank batch and three    batches (``replay_model.py                  (811 cycles, open);
                     times measures 811, and the constructed     --sequences``), and the specification       ``replay_model.py --sequences``
                     orders reach 812, against 753 in the        states that the table comes from the
                     table.                                      shorter sequences.

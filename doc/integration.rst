@@ -264,6 +264,19 @@ clocked arrivals still lists these inputs. In ``shift``, ``test_mode`` passes
 ``rst_n`` past its synchronizer to the local reset register of every unit and
 to the first stage of the core reset's synchronizer into ``hclk``.
 
+The list above holds for a timer that propagates the clock through a clock
+gate whose test enable is held at 1. OpenSTA passes no rising edge through an
+ICG cell whose ENA or SE input is held at 1, and in ``shift`` the case
+analysis on ``scan_en`` holds SE at 1 on every gate. On the delivered
+netlist, ``shift`` SDC and slow-corner SPEF of run P18, OpenSTA 3.1.0 lists
+56,915 unconstrained endpoints in ``shift``, nearly every register behind a
+gate, against one in ``func`` (the first stage of the core reset's
+synchronizer). The sign-off command times these registers in ``shift``. A
+chip that times ``shift`` in OpenSTA needs another way to clock them, such as
+a generated clock at each gate's output. That was tried on the block with 257
+generated clocks and did not finish within 20 minutes, so no such recipe is
+delivered.
+
 Scan
 ====
 

@@ -363,18 +363,17 @@ survivors, each behind the batches before it in its run.
 The cycle model of replay and scatter (``model/replay_model.py``) stands
 beside the reference model. It reproduces the bench's acceptance cycle,
 scatter start, scatter end and figure of every batch of the runs ``batch``,
-``uneven``, ``readout`` and ``sequence`` exactly, and its self-test fails on
+``uneven``, ``adverse`` and ``readout`` exactly, and its self-test fails on
 a drift of more than two cycles. Each replay scheme below was searched on it
 with 23 constructed orders and 400 random evenly spread orders, each alone
 and twice between all-bank batches, and then by mutation from the worst
-orders (``replay_model.py --search``, run records R1 to R4). The bench run
-``adverse`` holds the worst orders found so for the present scheme and
-measures 743 cycles. Longer sequences are slower still. Run in every
-sequence of up to six batches, each the order or an all-bank batch
-(``replay_model.py --sequences``), the constructed and worst orders take the
-present scheme to 812 cycles, and the bench run ``sequence`` measures 811 on
-AR-1's order in its slowest such sequence (twice, an all-bank batch, three
-times). The table's figures come from the shorter sequences.
+orders (``replay_model.py --search``, run records R1 to R4). Longer
+sequences are slower still. Run in every sequence of up to six batches, each
+the order or an all-bank batch (``replay_model.py --sequences``), the
+constructed and worst orders take the present scheme to 812 cycles. The bench
+run ``adverse`` holds the worst orders of the search, and then AR-1's order
+in its slowest such sequence (twice, an all-bank batch, three times), and
+measures 811 cycles. The table's figures come from the shorter sequences.
 
 .. table:: Worst batch figure found for each replay scheme
 
@@ -470,9 +469,9 @@ up over consecutive long batches. The read-out also shifts figures by a few
 cycles where no batch is long, either way, because it moves the cycle at
 which a parity frees and so the acceptance of the batch two later. In the run
 ``batch`` (204 to 265 words a batch) the model gives 542 to 581 cycles with
-the read-out freed against the measured 542 to 577, and in ``uneven`` and
-``adverse`` the same figures either way. The requirement is judged on the
-measured figure.
+the read-out freed against the measured 542 to 577, in ``uneven`` the same
+figures either way, and in ``adverse`` up to 6 cycles more for three batches
+with the read-out freed. The requirement is judged on the measured figure.
 
 Flow control
 ============

@@ -391,6 +391,9 @@ def adverse(rng):
     thin_first = replay_orders.thin_thick(rng, 60)
     orders = [[four_pair_box(rng, "all") for _ in range(256)], worst, worst, thin_first, thin_first,
               replay_orders.desync(rng), [four_pair_box(rng, "all") for _ in range(256)]]
+    # then AR-1's order in the sequence of up to six batches that the model found slowest for it
+    orders += [replay_orders.ar1(rng), replay_orders.ar1(rng), [four_pair_box(rng, "all") for _ in range(256)]]
+    orders += [replay_orders.ar1(rng) for _ in range(3)]
     stream = Stream(rng)
     for boxes in orders:
         for box in boxes:
@@ -405,8 +408,8 @@ def backpressure(rng):
     return stream.finish()
 
 
-def reject(rng):
-    stream = Stream(rng)
+def rejects(rng, stream):
+    # every reject class, appended to a stream whose settings are back at reset values
 
     def survivors(count):
         for _ in range(count):
@@ -465,7 +468,6 @@ def reject(rng):
 
     stream.set_config(Config())
     survivors(20)
-    return stream.finish()
 
 
 def limits(rng):
@@ -549,6 +551,8 @@ def limits(rng):
         for _ in range(3):
             stream.beat(tile(rng.choice(others), rng.randrange(16)))
         stream.flush()
+    stream.set_config(Config())
+    rejects(rng, stream)
     return stream.finish()
 
 
@@ -671,23 +675,10 @@ def readout(rng):
     return stream.finish()
 
 
-def sequence(rng):
-    # the uneven order of AR-1 in the sequence that the cycle model found slowest for it: twice, an all-bank
-    # batch, then three times
-    orders = [replay_orders.ar1(rng), replay_orders.ar1(rng), [four_pair_box(rng, "all") for _ in range(256)]]
-    orders += [replay_orders.ar1(rng) for _ in range(3)]
-    stream = Stream(rng)
-    for boxes in orders:
-        for box in boxes:
-            stream.beat(boxed(rng, box))
-    return stream.finish()
-
-
 RUNS = {
     "workload": (workload, 101),
     "batch": (batch, 202),
     "backpressure": (backpressure, 303),
-    "reject": (reject, 404),
     "limits": (limits, 505),
     "config": (config_run, 606),
     "resets": (resets, 707),
@@ -696,7 +687,6 @@ RUNS = {
     "uneven": (uneven, 1010),
     "adverse": (adverse, 1111),
     "readout": (readout, 1212),
-    "sequence": (sequence, 1313),
 }
 
 
@@ -739,9 +729,7 @@ def check_run(name, segments, result):
     if name == "uneven":
         assert len(full) == len(result.batches) == 4
     if name == "adverse":
-        assert len(full) == len(result.batches) == 7
-    if name == "sequence":
-        assert len(full) == len(result.batches) == 6
+        assert len(full) == len(result.batches) == 13
     if name == "readout":
         assert len(full) == len(result.batches) == 5
         assert len(bin_words(result.batches[1].boxes)) == 352
@@ -751,7 +739,7 @@ def check_run(name, segments, result):
         alone = {batch.pairs.index(BANK_PAIRS) for batch in result.batches
                  if batch.reason == "bank" and batch.pairs.count(BANK_PAIRS) == 1}
         assert alone == {0, 1, 2, 3}, alone
-    if name == "reject":
+    if name == "limits":
         assert all(result.rejects.values()), result.rejects
     if name == "config":
         opening = sum(1 for segment in segments[:5] for _, word in segment.beats

@@ -572,8 +572,9 @@ BENCH = {
               (1394, 1706, 1969), (1674, 1967, 2232), (1935, 2247, 2512), (2215, 2510, 2768), (2478, 2790, 3054)],
     "uneven": [(71, 358, 613), (327, 614, 998), (583, 891, 1299), (859, 1276, 1555)],
     "readout": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1235, 1490), (1122, 1509, 1764)],
-    "sequence": [(71, 358, 735), (327, 614, 1041), (583, 1013, 1297), (981, 1319, 1696), (1287, 1575, 2002),
-                 (1543, 1974, 2354)],
+    "adverse": [(71, 358, 613), (327, 614, 999), (583, 891, 1314), (859, 1277, 1602), (1245, 1603, 1909),
+                (1560, 1910, 2287), (1848, 2237, 2543), (2155, 2565, 2942), (2533, 2825, 3246), (2793, 3220, 3502),
+                (3188, 3524, 3901), (3492, 3780, 4207), (3748, 4179, 4559)],
 }
 BENCH_ORIGIN = 71
 
@@ -717,7 +718,7 @@ def read_out_hold():
     import gen_cases
     rng = random.Random(1)
     long_run = [gen_cases.long_lists(rng) for _ in range(6)]
-    runs = [(name, run_batches(name)) for name in list(BENCH) + ["adverse"]] + [("352 words each", long_run)]
+    runs = [(name, run_batches(name)) for name in BENCH] + [("352 words each", long_run)]
     for name, batches in runs:
         held = simulate(batches, PRESENT, TIMING).figures
         freed = simulate(batches, PRESENT, REPLAY_ONLY).figures

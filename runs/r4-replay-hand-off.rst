@@ -66,14 +66,13 @@ R3 in every sequence of up to six batches, each the order or an all-bank
 batch. The 64-box hand-off stays at 564 cycles on all of them, while the
 present scheme reaches 812 (the desynchronized order, twice, an all-bank
 batch and three times) and 811 on AR-1's order in the same shape, which the
-bench run ``sequence`` measures exactly (AR-10).
+bench run ``adverse`` now ends with and measures exactly (AR-10).
 
 The fill direction chosen per batch was not modelled. Thin boxes at both ends
 of a batch leave no direction free of a thin start, so it has no bound of its
 own, and it needs a second mode in every entry of the one-cycle scatter loop.
 
-AR-1 stays open with 716 cycles on ``uneven``, 743 on ``adverse`` and 811 on
-``sequence``.
+AR-1 stays open with 716 cycles on ``uneven`` and 811 on ``adverse``.
 
 Read-out hold-back (AR-2)
 =========================

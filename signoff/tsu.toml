@@ -145,14 +145,10 @@ reason = "status hold register, copied into hclk only when the synchronized requ
 figure = "bench_uneven_batch_cycles"
 max = 620
 
-# the worst orders that the replay model's search found, between all-bank batches
+# the worst orders that the replay model's search found between all-bank batches, then AR-1's order in its
+# slowest sequence of up to six batches
 [[goal]]
 figure = "bench_adverse_batch_cycles"
-max = 620
-
-# the uneven order in the slowest sequence of up to six batches that the replay model found for it
-[[goal]]
-figure = "bench_sequence_batch_cycles"
 max = 620
 
 # clock gates that the bench judges closed in idle windows (all but the status crossing's three)
