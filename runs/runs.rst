@@ -52,6 +52,8 @@ is not a figure of that stage.
                                                                        passed      passed
    S4     e1f5157, run P17    sign-off,   +25.6      0         +7.4    sign-off    sign-off   24,960        S4
           (release 1.0)       release                                  passed      passed
+   P18    a34adc7             GDS         +19.5,     0         +10.5   none        0          not read      P18
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R4 are searches on the cycle model of replay and scatter
