@@ -123,10 +123,10 @@ below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
                     times measures 811, and the constructed     --sequences``), and the specification       ``replay_model.py --sequences``
                     orders reach 812, against 753 in the        states that the table comes from the
                     table.                                      shorter sequences.
-   AR-11  medium    "Wherever the read-out keeps pace" could    The figure is judged as measured, except    specification, section Replay
-                    not be checked: with at most 256 words a    for a batch two or three behind a batch     bandwidth; bench run ``readout``
-                    batch, one sequence measured 625 against    of more than 256 bin-list words, whose      (631 and 642, reported apart)
-                    620 with the read-out freed, another 614    figure is reported apart.
+   AR-11  medium    "Wherever the read-out keeps pace" could    The figure is judged as measured, with an   specification, section Replay
+                    not be checked: with at most 256 words a    allowance of the words beyond 256 of each   bandwidth; bench run ``readout``
+                    batch, one sequence measured 625 against    batch two and three before; the goals       (631 and 642, allowed 720 and 716)
+                    620 with the read-out freed, another 614    judge their runs with no allowance.
                     against 622.
    AR-12  low       Section Read-out bounded a batch's figure   Stated as a bound on the start of the       specification, section Read-out
                     by the figure two before plus its words     batch's scatter.

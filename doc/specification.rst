@@ -350,10 +350,10 @@ cycles against 620.
 The batch figure of a batch runs from the acceptance of its first beat to its
 scatter end, with ``m_bin_tready`` high. The requirement applies to every
 batch of 256 survivors with 256 pairs in each bank, alone and in a sequence of
-such batches, as the bench measures it, with one exception: a batch two or
-three behind a batch of more than 256 bin-list words is held back by the
-read-out (below), and its figure is reported apart. Both limits of the
-sequence are fixed by the architecture the requirements give. A batch of
+such batches, as the bench measures it, with one allowance for the read-out
+(below): a batch may take longer by the bin-list words beyond 256 of each
+batch two and three before it. Both limits of the sequence are fixed by the
+architecture the requirements give. A batch of
 other shape ahead holds a bank for as many cycles as it has pairs there (up
 to 1,024, so an evenly spread batch behind a batch of 1,024 pairs in one bank
 measures about 1,500 cycles under any replay), and the bin-list stream sends
@@ -463,15 +463,19 @@ batch of 352 words, the most that 256 survivors with 256 pairs in each bank
 can make (AR-2), behind an all-bank batch and ahead of three more. The
 batches two and three behind it measure 631 and 642 cycles, against 543 and
 564 in the cycle model with the read-out freed (``replay_model.py
---read-out``), so the hold-back is 88 and 78 cycles. Behind a run of
-352-word batches the model gives 723 cycles a batch, so the hold-back adds
-up over consecutive long batches. The read-out also shifts figures by a few
+--read-out``), so the hold-back is 88 and 78 cycles, within the allowances
+of 100 and 96 (the batch ahead of the long one has 260 words). Behind a run of 352-word batches the model gives 723 cycles a batch,
+so the hold-back adds up over consecutive long batches, within the allowance
+of 192 that two long batches before give. The read-out also shifts figures by a few
 cycles where no batch is long, either way, because it moves the cycle at
 which a parity frees and so the acceptance of the batch two later. In the run
 ``batch`` (204 to 265 words a batch) the model gives 542 to 581 cycles with
 the read-out freed against the measured 542 to 577, in ``uneven`` the same
 figures either way, and in ``adverse`` up to 6 cycles more for three batches
-with the read-out freed. The requirement is judged on the measured figure.
+with the read-out freed. The bench's goals judge the measured figure of
+every batch of the runs ``batch``, ``uneven`` and ``adverse`` with no
+allowance, which is stricter, and the run ``readout`` prints its figure
+apart.
 
 Flow control
 ============
