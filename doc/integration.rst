@@ -9,12 +9,13 @@ chip needs to place, supply, clock, time and test the block. Ports and
 registers are specified in the Stolzite-TSU interface document, and every pin
 with its position in the Stolzite-TSU pin order document.
 
-Figures name the run that made them: the layout of run P17 and its sign-off
-run S3 (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
-the hand-off views and reports that ``make views`` writes from P17's layout.
-The release run S4 of version 1.0 rebuilt the same layout from a clean
-checkout and repeated every figure of S3.
-The block is not signed off; its open items are listed at the end.
+Figures name the run that made them: the layout of run P18 and the release
+run S5 of version 1.1, which built it from a clean checkout and signed it off
+(records in ``runs/``, recorded figures in ``runs/signoff.csv``), and the
+hand-off views and reports that ``make views`` writes from P18's layout.
+Figures that P18 did not change come from run P17 and its sign-off run S3,
+and are marked so. The block is not signed off; its open items are listed at
+the end.
 
 The memories come with typical-only timing and power models, derated by 10%
 in every corner. Figures that rest on them are marked (est.).
@@ -63,7 +64,7 @@ each rail.
 Placement
 =========
 
-.. table:: Outline of run P17
+.. table:: Outline of runs P17 and P18 (the frozen outline)
 
    ==============  =============================================
    Item            Value
@@ -96,7 +97,8 @@ straight on M5.
 
 The abstract obstructs the layers in detail rather than as a whole, so a
 router could find gaps over the block. Put a routing blockage over the
-outline on M1 to M7, which the block fills from 49% (M7) to 94% (M2). On M8
+outline on M1 to M7, which the block fills from 49% (M7) to 94% (M2) in
+P17. On M8
 and M9 the block holds only its straps, 19% of each layer, and the chip may
 route there between them.
 
@@ -131,19 +133,18 @@ layer above or by M9 straps laid on them.
    ===========================  ====================================  ===================
    Figure                       Value                                 Source
    ===========================  ====================================  ===================
-   power (est.)                 118.4 mW                              S3
-   of which memories (est.)     50.4 mW, with 1.5 mW assumed for      S3
+   power (est.)                 118.8 mW                              S5
+   of which memories (est.)     50.4 mW, with 1.5 mW assumed for      S5
                                 each beyond its Liberty power
-   internal, switching,         71.2, 24.2, 2.0 mW                    S3
+   internal, switching,         71.6, 24.2, 2.0 mW                    S5
    leakage
    IR drop, limit               2% of the supply on each rail, from   specification
                                 the block's M9 pins
-   IR drop (est.)               1.31% (9.2 mV)                        S3
-   IR drop by rail (est.)       ``VDD`` 1.27% (8.9 mV) at             P17 with S3's power
-                                ``clkbuf_leaf_2_clk`` (x 84.1,        (``make views``)
-                                y 129.3 um), ``VSS`` 1.32% (9.3 mV)
-                                at ``clkbuf_0__033037_`` (x 128.2,
-                                y 185.2 um)
+   IR drop (est.)               1.33% (9.3 mV)                        S5
+   IR drop by rail (est.)       ``VDD`` 1.37% (9.6 mV) at             P18 with S5's power
+                                ``_174395_`` (x 75.7, y 143.4 um),    (``make signoff``)
+                                ``VSS`` 1.47% (10.3 mV) at
+                                ``_176748_`` (x 75.7, y 143.6 um)
    ===========================  ====================================  ===================
 
 The power comes from the bench's ``workload`` run on the final netlist: 3,072
@@ -161,13 +162,13 @@ Clocks
    Port      Period      Setup        Hold         Insertion delay, mean at the
                          uncertainty  uncertainty  registers (slow, typical, fast)
    ========  ==========  ===========  ===========  ===================================
-   ``clk``   677.9 ps    20 ps        8 ps         253, 194, 162 ps
-   ``hclk``  2.5 ns      60 ps        60 ps        157, 116, 94 ps
+   ``clk``   677.9 ps    20 ps        8 ps         279, 212, 177 ps
+   ``hclk``  2.5 ns      60 ps        60 ps        151, 110, 88 ps
    ========  ==========  ===========  ===========  ===================================
 
-The insertion delays are those of S3. The timing models carry the delays of
-the views' own extraction, which read 242 ps for ``clk`` and 147 ps for
-``hclk`` at the slow corner (P17, ``make views``). ``clk`` drives the
+The insertion delays are those of S5. The timing models carry the delays of
+the views' own extraction, which read 267 ps for ``clk`` and 122 ps for
+``hclk`` at the slow corner (P18, ``make views``). ``clk`` drives the
 datapath and every memory, and ``hclk`` the AHB-Lite registers and the
 fabric side of the crossings. The two are asynchronous. The chip's tree
 should reach the block's clock pins earlier than its own registers by the
@@ -197,24 +198,24 @@ Port budgets
 Every stream input goes straight into a flop and every output comes from
 one. A budget is the time the chip may take outside the block, counted from
 the mean clock arrival at the block's registers, and the minimum outside is
-zero. The slack is that of the group's worst port on P17's extracted wires
-(``make views``, the views of sign-off run S3).
+zero. The slack is that of the group's worst port on P18's extracted wires
+(``make views``, the views of the release run S5).
 
 .. table:: Port budgets in the ``func`` mode
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
    =====================================  ========  ======  ========================  =======================
-   vertex stream inputs                   ``clk``   270 ps  86.7 ps                   1.7 ps
-   ``s_vtx_tready``                       ``clk``   270 ps  113.6 ps                  66.4 ps
-   ``m_rec_tready``                       ``clk``   310 ps  52.6 ps                   22.8 ps
-   record stream outputs                  ``clk``   310 ps  72.9 ps                   35.1 ps
-   ``m_bin_tready``                       ``clk``   240 ps  104.1 ps                  76.1 ps
-   bin-list stream outputs                ``clk``   240 ps  87.1 ps                   54.6 ps
-   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  602.3 ps                  7.6 ps
-   AHB-Lite outputs                       ``hclk``  1.1 ns  991.8 ps                  30.7 ps
-   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  179.0 ps                  5.6 ps
-   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,432.2 ps                6.9 ps
+   vertex stream inputs                   ``clk``   270 ps  92.2 ps                   13.9 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  116.7 ps                  66.4 ps
+   ``m_rec_tready``                       ``clk``   310 ps  71.0 ps                   35.5 ps
+   record stream outputs                  ``clk``   310 ps  41.9 ps                   35.9 ps
+   ``m_bin_tready``                       ``clk``   240 ps  98.6 ps                   83.3 ps
+   bin-list stream outputs                ``clk``   240 ps  119.0 ps                  56.9 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  565.2 ps                  10.5 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  1,002.5 ps                37.8 ps
+   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  170.9 ps                  15.0 ps
+   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,420.6 ps                18.3 ps
    =====================================  ========  ======  ========================  =======================
 
 The scan ports keep 30% of their clock's period in ``func``, and 3 ns in the
@@ -223,11 +224,11 @@ assumed to be driven by a ``BUFx4_ASAP7_75t_R`` or stronger, and every output
 to drive at most 4 fF. ``rst_n`` is bounded to one ``clk`` period from the
 pin and has no hold check.
 
-Over the whole block S3 read a worst setup slack of 25.6 ps and a worst hold
-slack of 7.4 ps over both modes and all three corners. The views' own
-extraction, with no input driver, reads 20.1 ps of setup at the slow corner
-and 1.7 ps of hold at the fast corner, at the vertex input
-``s_vtx_tdata[195]``. The sign-off command's notes on this kit (``signoff
+Over the whole block S5 read a worst setup slack of 24.4 ps and a worst hold
+slack of 15.0 ps over both modes and all three corners. The views' own
+extraction, with no input driver, reads 19.5 ps of setup at the slow corner
+(``g_lane[1].u_lane.gr2_low[22]``) and 10.5 ps of hold at the fast corner
+(``hwdata[1]``), and 13.9 ps of hold at the vertex inputs. The sign-off command's notes on this kit (``signoff
 help closing``) give flat timing inside a block 4 to 6 ps worse on hold than
 the block alone, so the chip should keep that much hold margin at the vertex
 inputs. Paths into and out of the memories
@@ -280,7 +281,7 @@ delivered.
 Scan
 ====
 
-.. table:: Scan chains of run P17
+.. table:: Scan chains of run P18
 
    =======  ========  ==============  =====================================
    Chains   Clock     Flops a chain   Ports
@@ -303,15 +304,17 @@ Open items
 ==========
 
 ``signoff/pending`` lists every open item with its figure and cause. After
-S3 they are:
+S5 they are:
 
 * Uneven box-store order (AR-1). A full batch takes 716 cycles on the bench
-  run ``uneven`` and 743 on ``adverse`` against 620. This is the one check
-  that keeps S3 from passing.
-* Cell count. 144,050 synthesized cells at two lanes against the planned
+  run ``uneven`` and 811 on ``adverse`` against 620. This is the one check
+  that keeps S5 from passing.
+* Cell count. 144,453 synthesized cells at two lanes against the planned
   80,000.
-* Clock gates. Eight of 257 stay open while their logic is idle, which costs
-  clock power in idle periods.
+
+A batch two or three behind a batch of more than 256 bin-list words may take
+longer than 620 cycles by those words beyond 256, since the read-out sends
+one word a cycle (Stolzite-TSU specification, section Replay bandwidth).
 
 The memories' timing and power remain estimates until characterized views
 replace the typical-only models.

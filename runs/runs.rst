@@ -54,6 +54,8 @@ is not a figure of that stage.
           (release 1.0)       release                                  passed      passed
    P18    a34adc7             GDS         +19.5,     0         +10.5   none        0          not read      P18
                                           extracted
+   S5     12cf7df, run P18    sign-off,   +24.4      0         +15.0   sign-off    sign-off   25,175        S5
+          (release 1.1)       release                                  passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R4 are searches on the cycle model of replay and scatter

@@ -11,62 +11,80 @@ macros, clocked at 1.475 GHz.
 
 ![Routed layout, run P18](doc/layout.png)
 
-The layout is routed and streamed to GDS. Release 1.0 (commit e1f5157) was
-built from a clean checkout and put through the whole sign-off as run S4, on
-the layout of run P17. **The block is not signed off.** S4's verdict is SIGNOFF OPEN: 27
-checks pass, the lock check and electrical among them, and the goals check
-is open on the batch figure of uneven replay orders (AR-1). `signoff/pending`
-lists every open item with its figure and cause, and
-`runs/s4-release-1.0.rst` holds S4's report. The RTL is frozen at commit
-d463d61 (see the specification, section RTL freeze).
+The layout is routed and streamed to GDS. Release 1.1 (commit 12cf7df) was
+built from a clean checkout and put through the whole sign-off as run S5, on
+the layout of run P18. **The block is not signed off.** S5's verdict is
+SIGNOFF OPEN: 27 checks pass, the lock check and electrical among
+them, and the goals check is open on the batch figure of uneven replay orders
+(AR-1). `signoff/pending` lists every open item with its figure and cause,
+and `runs/s5-release-1.1.rst` holds S5's report. The RTL was frozen at commit
+d463d61 and changed once since, for release 1.1 (see the specification,
+section RTL freeze).
 
-## Release 1.0
+## Releases
 
-| Item | Value |
+| Version | Commit | Sign-off run | Layout | Verdict |
+| --- | --- | --- | --- | --- |
+| 1.0 | e1f5157 | S4 (`runs/s4-release-1.0.rst`) | P17 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 743 cycles against 620) |
+| 1.1 | 12cf7df | S5 (`runs/s5-release-1.1.rst`) | P18 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620) |
+
+Each release rebuilds from its commit with `make release`. Release 1.1
+changes from 1.0:
+
+* The eight clock gates that stayed open while their logic was idle now
+  close; the bench judges 254 of 257 gates.
+* The hand-off SDC names every endpoint that a timer lists as unconstrained,
+  with its reason, and `make views` stops on any other (`doc/integration.rst`,
+  section Endpoints without a clocked check).
+* The batch figure is defined as measured, with an allowance for the
+  read-out: a batch may take longer by the bin-list words beyond 256 of the
+  batches two and three before it (AR-2, bench run `readout`: 631 and 642
+  cycles two and three batches behind a 352-word batch, against 720 and
+  716).
+* The replay is unchanged. Run R4 tried boxes handed to the banks at
+  counting: it meets 620 on every order searched only with a 64-box queue a
+  batch and bank, beyond the cell ceiling and without a bound, so AR-1 stays
+  open. The bench run `adverse` now also holds AR-1's order in its slowest
+  sequence of six batches (811 cycles).
+
+| Item | Release 1.1 |
 | --- | --- |
-| Version | 1.0 |
-| Commit | e1f5157 |
-| Built by | `make release SIGNOFF_CORES=3 SIGNOFF_ARGS=--record` on a clean checkout, run S4: 8,883 s, at most 32.6 GB of the machine's memory |
-| Verdict | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 743 cycles against 620); not signed off |
+| Built by | `make release SIGNOFF_CORES=3 SIGNOFF_ARGS=--record` on a clean checkout, run S5: 9,664 s, at most 33.3 GB of the machine's memory |
 | Release bars | not run (`signoff run signoff/tsu.toml --release` fails on any open item) |
-| Hand-off | `build/handoff/tsu-1.0.tar.gz`: merged GDS, abstract LEF, netlist without `assign`, Liberty and SPEF at the slow and fast corners, the SDC of the `func` and `shift` modes, the pin order, the timing and IR reports, the integration, interface and specification documents, the open items, a `RELEASE` file with the version and commit, and SHA-256 checksums (listed in the S4 record) |
-
-The same command rebuilds the package from the committed files. Of two
-packages built from P17's layout on this machine, one in the working tree and
-one in S4, every file matched but the `RELEASE` file and the GDS, whose
-stream records its write time.
+| Hand-off | `build/handoff/tsu-1.1.tar.gz`, built by S5 and again from S5's views by `make handoff` on the commit that records S5, so that it carries the corrected documents (the S5 record lists both): merged GDS, abstract LEF, netlist without `assign`, Liberty and SPEF at the slow and fast corners, the SDC of the `func` and `shift` modes, the pin order, the timing and IR reports, the integration, interface and specification documents, the open items, a `RELEASE` file with the version and commit, and SHA-256 checksums (listed in the S5 record) |
 
 ## Targets and results
 
-Figures come from the release run S4 on the layout of run P17
-(`runs/s4-release-1.0.rst`, `runs/p17-control-trees-and-eco.rst`, the replay
-model runs R1 to R3 and the run table in `runs/runs.rst`); S4 repeats every
-figure of the earlier sign-off run S3 on the same layout.
+Figures come from the release run S5 on the layout of run P18
+(`runs/s5-release-1.1.rst`, `runs/p18-release-1.1-layout.rst`, the replay
+model runs R1 to R4 and the run table in `runs/runs.rst`).
 
 | Target | Required | Measured | State |
 | --- | --- | --- | --- |
-| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +25.6 ps (S4) | met |
-| Hold, fast corner, routed | no miss | worst +7.4 ps, both modes (S4) | met |
-| Router and DRC violations | none | 0 and 0 (S4; DRC on the 111 windows of 551 that the deck drew, and 0 on a second draw of 111 after S4) | met |
-| Slew and capacitance | the library's 0.32 ns and 23.04 fF | no pin over; worst slew 0.273 ns (slow), 0.182 ns (typical), 0.226 ns (fast), worst load 12.4 fF, both modes (S4) | met |
-| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 25.8 ps, 269.6 to 295.3 ps (S4, `make clock-report`) | met |
-| Clock skew on routed, extracted wires | the same 30 ps | 26.3 ps, port registers within 14.7 ps (S4, `make clock-report-routed`); 27.7 ps by the sign-off command (S4) | met |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | routed, extracted slack of the loop at least +92.4 ps, of the write-address select at least +30.0 ps (S4, `make loop-timing-routed`) | met |
-| Batch figure, standard orders | at most 620 cycles | 577 (S4) | met |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 743 (`adverse`, S4; the worst orders found by the replay model) | open |
-| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 (S4) | met |
-| First bin-list word after scatter end | at most 5 cycles | 5 (S4) | met |
-| Clock gates close when idle | every gate | 246 of 257 judged closed (S4) in the bench's idle windows; 3 on the status crossing are never idle, 8 stay open (listed) | partly met |
-| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,050 (S4) | reported |
-| Outline | 280.638 x 187.920 um die, at most 52,738 um2 | 52,737.5 um2; core 278.5 x 185.8 um at 63.0% at the floorplan (S4, `make check-floorplan`) | met |
+| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +24.4 ps (S5) | met |
+| Hold, fast corner, routed | no miss | worst +15.0 ps, both modes (S5) | met |
+| Router and DRC violations | none | 0 and 0 (S5; DRC on the 111 windows of 551 that the deck drew, and 0 on two further draws of 111 each beside S5) | met |
+| Slew and capacitance | the library's 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns (slow), 0.166 ns (typical), 0.164 ns (fast), worst load 14.9 fF, both modes (S5) | met |
+| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 27.0 ps, 303.9 to 330.9 ps (S5, `make clock-report`) | met |
+| Clock skew on routed, extracted wires | the same 30 ps | 27.0 ps, port registers within 8.7 ps (S5, `make clock-report-routed`); 24.2 ps by the sign-off command (S5) | met |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | routed, extracted slack of the loop at least +90.2 ps, of the write-address select at least +57.6 ps (S5, `make loop-timing-routed`) | met |
+| Batch figure, standard orders | at most 620 cycles | 577 (S5) | met |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`, S5; the worst orders found by the replay model, and AR-1's order in its slowest sequence of six batches) | open |
+| Batch figure behind a long bin list (AR-2) | 620 cycles and the words beyond 256 of the batches two and three before | 631 and 642 against 720 and 716 (`readout`, S5) | met |
+| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 (S5) | met |
+| First bin-list word after scatter end | at most 5 cycles | 5 (S5) | met |
+| Clock gates close when idle | every gate | 254 of 257 judged closed (S5) in the bench's idle windows; the status crossing's 3 open once every handshake round, which runs continuously, and are not judged | met |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (S5) | reported |
+| Outline | 280.638 x 187.920 um die, at most 52,738 um2 | 52,737.5 um2; core 278.5 x 185.8 um at 63.0% at the floorplan (S5, `make check-floorplan`) | met |
 | North pin order | vertex, record, bin-list | checked by `make check-floorplan` and `make pin-order` | met |
-| SLVT share | at most 32% | 6.4% of placed cells (S4, `make check-floorplan`) | met at placement |
-| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (S4); shift test passes (`make scan-shift`) | met |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S4, and CI) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (S4) | met |
-| Static IR drop | at most 2% per rail | 1.31% (S4) | met |
-| Power | reported | 118.4 mW on the workload, 50.4 mW of it in the memories (S4, estimate) | reported |
-| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, gate-level simulation, bench, macros, constraints, corners, parasitics, clocks | sign-off checks | pass in S4 | met |
+| SLVT share | at most 32% | 6.7% of placed cells (S5, `make check-floorplan`) | met at placement |
+| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (S5); shift test passes (`make scan-shift`) | met |
+| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S5, and CI) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (S5) | met |
+| Static IR drop | at most 2% per rail | 1.33% (S5) | met |
+| Power | reported | 118.8 mW on the workload, 50.4 mW of it in the memories (S5, estimate) | reported |
+| Hand-off SDC | no endpoint untimed without a reason | 14 listed in `func` and 27 in `shift`, each named with its reason; `make views` stops on any other | met |
+| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, gate-level simulation, bench, macros, constraints, corners, parasitics, clocks | sign-off checks | pass in S5 | met |
 
 ## Using the repository
 
@@ -83,15 +101,15 @@ placed design, the project's own checks of the floorplan, scan chains, SLVT
 share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, and last the goals, whose outline
-figures come from the final layout. It took 21 minutes on 15 cores for
-commit cb1ab82, whose flow built run P17.
+figures come from the final layout. It took 20 minutes on 15 cores for
+commit c67ca03, whose flow builds run P18.
 
 `make signoff` rebuilds the layout to GDS and its hand-off views, runs the
 whole sign-off in both modes and the project's checks
 (`make signoff SIGNOFF_ARGS=--record` also writes the figures to
 `runs/signoff.csv`), and `make release` adds the hand-off package. From a
-clean checkout the release took 2 h 28 min with three cores and at most
-32.6 GB of the machine's memory (S4), and it runs outside CI.
+clean checkout the release took 2 h 41 min with three cores and at most
+33.3 GB of the machine's memory (S5), and it runs outside CI.
 
 | Target | Result |
 | --- | --- |
@@ -131,27 +149,27 @@ inputs changes.
 `signoff/pending` lists every known miss with its figure and cause.
 
 * Batch figure on uneven orders (AR-1): 716 cycles on the bench run `uneven`
-  and 743 on `adverse`, against 620. The box store's one read port gives two
+  and 811 on `adverse`, against 620. The box store's one read port gives two
   boxes a cycle where four banks of one-pair boxes need four. Deeper queues,
-  three arbitration rules and reads during counting were searched on the
-  cycle model (runs R1 to R3); the best, reads during counting, reached
-  617 cycles on the search with no bound that covers every order, and a copy
+  three arbitration rules, reads during counting and boxes handed to the
+  banks at counting were searched on the cycle model (runs R1 to R4). A copy
   of the boxes in every bank, which has a bound, needs four memories beyond
-  the 14 of the requirements (specification, section Replay bandwidth). This
-  alone keeps S4 from SIGNOFF PASS.
-* Cell count: 144,050 synthesized cells at two lanes against the estimate of
+  the 14 of the requirements, and the hand-off meets 620 on every order
+  searched only with a 64-box queue a batch and bank, beyond the cell ceiling
+  and without a bound (specification, section Replay bandwidth). This alone
+  keeps S5 from SIGNOFF PASS.
+* Cell count: 144,453 synthesized cells at two lanes against the estimate of
   80,000, reported as it is, and above the 110,000 cells that the sign-off
-  command fits in one level on this machine; S4 ran at three cores. One lane
+  command fits in one level on this machine; S5 ran at three cores. One lane
   would come nearer the estimate (about 134,000 against 154,000 in the count
   of run P1), but it accepts a batch of 256 primitives in no fewer than 512
   cycles and so cannot meet the batch figure; two lanes stay (specification,
   section Units and data flow).
-* Clock gates: 8 of 257 stay open while their logic is idle (each lane's two
-  position-valid gates and the read-out's tile-map copy gates), found by the
-  bench's gate check and left in the design at RTL freeze.
-* Release bars: release 1.0 carries the open items above, so the release
+* Timing the `shift` mode in OpenSTA leaves the registers behind the clock
+  gates untimed, since OpenSTA passes no rising edge through a gate whose SE
+  is held at 1; the sign-off command times them (`doc/integration.rst`).
+* Release bars: release 1.1 carries the open items above, so the release
   bars of the sign-off command were not applied to it.
 
-Figures in this README come from commit e1f5157 (release 1.0) and its
-sign-off run S4, with the layout of commit cb1ab82 (run P17), which later
-commits leave unchanged.
+Figures in this README come from the release run S5 on commit 12cf7df
+(release 1.1). The commits after it change only documents and records.
