@@ -477,6 +477,78 @@ every batch of the runs ``batch``, ``uneven`` and ``adverse`` with no
 allowance, which is stricter, and the run ``readout`` prints its figure
 apart.
 
+Box copies (Stolzite-TSU-B)
+---------------------------
+
+Stolzite-TSU-B is the same design built with the parameter ``BOX_COPIES``
+set, which the package ``tsu_config`` holds (``rtl/tsu_config_b.sv`` in the
+design file ``design_b.json``; the sign-off configuration is ``tsu_b``). It
+keeps every port, clock, mode, pin, register and limit of the block and its
+outline, and it changes only the box memories and the replay that reads
+them. Each binning bank holds its own copy of the boxes of both batches in a
+``fakeregfile_128x64`` (``tsu_box_copy``), and the two box stores and the
+shared read port are gone. The derivative therefore has 16 memories (four
+record FIFO SRAMs, eight bin-list memories and four box copies) where the
+requirements name 14, with two 256x32 box stores among them. It is offered to
+the chip team as a memory option of the one design, and the block built
+without the parameter stays the requirements' design, with AR-1 open.
+
+Counting writes every box into every bank's copy, one box a cycle under a
+16-bit lane mask: survivor n of a batch of parity p lies in lane n mod 4 of
+word 64p + n/4, in bits 16(n mod 4) + 15 to 16(n mod 4). The lanes after a
+batch's last survivor in its last word are written with ``0x000F``, which
+touches no bank, in the cycle of the last box or of the close, so that no
+lane holds a box of the batch two before. Each bank keeps a touch map of one
+bit a word and parity, set when a box of the word touches the bank.
+
+A bank reads its copy only after its batch has closed, so every word that it
+reads is whole (DB-1), and an assertion in ``tsu_box_copy`` holds that no
+read addresses a batch that has not closed. From the cycle after the close
+reaches the bank, it reads the lowest word whose touch bit is set, one word
+a cycle, while its queue has room for four boxes of that word and of every
+word still on its way (free entries at least 4(1 + f), with f the reads in
+flight, at most three). The word reaches the queue L = 4 cycles after the
+read is chosen (address register, memory, word register, queue), and the
+queue holds 20 boxes. Once a bank has read every word of a batch and its
+reads have landed, it moves to the other parity.
+
+The batch figure of the derivative is bounded for every evenly spread
+order. A bank reads only words with a box that touches it, so each read
+brings at least one box, and each box at least one pair. A read is held back
+only while the queue and the reads in flight hold at least eight boxes,
+which cover the L + 1 cycles until a new read lands, and the bank writes one
+pair a cycle at most. With 4(L + 1) = 20 entries a bank therefore writes its
+pairs of a batch in consecutive cycles, from its first pair to its last, and
+every evenly spread batch has the timing of a batch whose boxes touch all
+four banks. The first beat is counted 11 cycles after its acceptance and the
+other 255 survivors one a cycle, the scan takes 19 cycles, the 256 pairs of
+a bank 256 cycles and the write two more, which gives 542 cycles for a batch
+alone. In a sequence, a batch's first box waits for the parity of the batch
+two before, which frees a cycle after that batch's last pair, and for three
+cycles of admission, and the figures settle at 543 and 564 in turn. The
+bound is therefore 542 cycles alone and 564 in a sequence, with the same
+read-out allowance as the block (section Replay bandwidth). No order of the
+cycle model's searches exceeds it (run record R5: the orders of runs R1 to
+R4, AR-1, AR-5, the starving families of DB-2, every sequence of up to six
+batches, and a search aimed at banks whose pointers lie on different words).
+
+A single box store of four boxes a word, shared by the four banks, was
+modelled first, since it keeps the requirements' count of memories. Its
+port gives one word a cycle to all four banks, which share a read only while
+their pointers lie on the same word, and banks on different words each need
+a read of their own for every one-pair box. No argument bounds the reads
+that such banks need within a window of cycles, so no queue depth or
+arbitration follows from a bound, and the search found 606 cycles over six
+batches with 32-box queues, the largest that fit the cell ceiling. It is not
+used.
+
+The cycle model runs the derivative as the scheme ``p20``
+(``replay_model.py --scheme p20``), and its self-test compares it with the
+derivative's bench runs as it does the block's. The derivative's bench run
+``adverse`` holds its own worst orders of the search, DB-2's two starving
+families, AR-1 and AR-5, and the bench's goals judge ``batch``, ``uneven``
+and ``adverse`` against 620 cycles with no allowance.
+
 Flow control
 ============
 

@@ -48,6 +48,8 @@ class Scheme:
     shared: bool = False
     # entries that a shared queue keeps for the batch before, whose reads would otherwise find no room
     reserve: int = 16
+    boxes: int = 2
+    write_port: bool = False
 
 
 PRESENT = Scheme()
@@ -86,6 +88,13 @@ class Prepared:
         quads = (self.count + 3) // 4
         self.quad_bank = [[[pairs[n][b] for n in range(4 * w, min(4 * w + 4, self.count)) if pairs[n][b]]
                            for b in range(BANKS)] for w in range(quads)]
+        self.quad_pairs = [[sum(q) for q in self.quad_bank[w]] for w in range(quads)]
+
+    def store_words(self, boxes):
+        return self.quad_bank if boxes == 4 else self.word_bank
+
+    def store_pairs(self, boxes):
+        return self.quad_pairs if boxes == 4 else self.word_pairs
 
 
 class Bank:
@@ -220,6 +229,9 @@ def choose(scheme, masks, keys):
 def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
     prepared = [Prepared(boxes) for boxes in batches]
     nb = len(prepared)
+    assert scheme.boxes in (2, 4) and not (scheme.boxes == 4 and scheme.handoff)
+    store_words = [p.store_words(scheme.boxes) for p in prepared]
+    store_pairs = [p.store_pairs(scheme.boxes) for p in prepared]
     beats = [(k, n) for k in range(nb) for n in range(prepared[k].count)]
     accept = [None] * len(beats)
     counted = [None] * len(beats)
@@ -306,7 +318,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
                 key = bank.work + bank.arriving
                 for item in (bank.replay, take2[b]):
                     if item is not None:
-                        key += prepared[item[0]].word_pairs[item[1]][b]
+                        key += store_pairs[item[0]][item[1]][b]
                 key += (take1[b] is not None) + (asked[0][b] or asked[1][b])
                 keys[b] = key
         first = [None, None]
@@ -320,7 +332,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
                         m &= ~(1 << chosen[p])
                     masks[b] = m
             first[p] = choose(scheme, masks, keys)
-            if scheme.early and count_now is not None and count_now[0] % 2 == p and \
+            if scheme.early and not scheme.write_port and count_now is not None and count_now[0] % 2 == p and \
                     (count_now[1] % 2 or count_now[1] == prepared[count_now[0]].count - 1):
                 # the store write of the word just completed takes the port next cycle
                 first[p] = None
@@ -337,11 +349,11 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
             for b in range(BANKS):
                 if asked[p][b] and (maps[b][p] >> chosen[p]) & 1:
                     hit[b] = (store_batch[p], chosen[p])
-        arriving = [len(prepared[take2[b][0]].word_bank[take2[b][1]][b]) if take2[b] else 0 for b in range(BANKS)]
+        arriving = [len(store_words[take2[b][0]][take2[b][1]][b]) if take2[b] else 0 for b in range(BANKS)]
         new_room = []
         for b in range(BANKS):
-            need = (scheme.margin + 2 * (asked[0][b] or asked[1][b]) + 2 * (take1[b] is not None) + landing[b] +
-                    arriving[b])
+            need = (scheme.margin + scheme.boxes * (asked[0][b] or asked[1][b]) +
+                    scheme.boxes * (take1[b] is not None) + landing[b] + arriving[b])
             free = banks[b].frees[fetch_parity[b]] if scheme.handoff else banks[b].free
             new_room.append(free >= need)
 
@@ -365,7 +377,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
                     from_box = store_from[b][batch % 2]
                     pushes = [[batch, q] for n, q in prepared[batch].word_bank_numbered[word][b] if n >= from_box]
                 else:
-                    pushes = [[batch, q] for q in prepared[batch].word_bank[word][b]]
+                    pushes = [[batch, q] for q in store_words[batch][word][b]]
             while bank.flight and bank.flight[0][0] == cycle:
                 _, batch, word = bank.flight.pop(0)
                 pushes += [[batch, q] for q in prepared[batch].quad_bank[word][b]]
@@ -508,7 +520,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
             if n == 0:
                 parity_busy[p] = True
                 store_batch[p] = k
-            w = n // 2
+            w = n // scheme.boxes
             if n == 0:
                 counting[p] = True
             if scheme.handoff:
@@ -533,9 +545,10 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
                         from_box = store_from[b][p]
                         if from_box is not None and any(m >= from_box for m, _ in prepared[k].word_bank_numbered[w][b]):
                             maps[b][p] |= 1 << w
-            elif not scheme.early or n % 2 or n == prepared[k].count - 1:
+            elif not scheme.early or (n + 1) % scheme.boxes == 0 or n == prepared[k].count - 1:
+                # a word becomes readable only once its last box is written
                 for b in range(BANKS):
-                    if prepared[k].word_bank[w][b]:
+                    if store_words[k][w][b]:
                         maps[b][p] |= 1 << w
             if scheme.private:
                 for b in range(BANKS):
@@ -641,12 +654,13 @@ def _climb(args):
     return best, boxes
 
 
-def search(scheme, randoms=400, climbs=4, steps=150, seed=1, workers=4, extra=()):
+def search(scheme, randoms=400, climbs=4, steps=150, seed=1, workers=4, extra=(), maker=None):
     import multiprocessing
     import replay_orders
     rng = random.Random(seed)
     named = list(replay_orders.constructed(seed).items()) + list(extra)
-    named += [(f"random {i}", replay_orders.family(rng)) for i in range(randoms)]
+    maker = maker or replay_orders.family
+    named += [(f"random {i}", maker(rng)) for i in range(randoms)]
     with multiprocessing.Pool(workers) as pool:
         scores = pool.map(_score, [(scheme, boxes) for _, boxes in named], chunksize=8)
         ranked = sorted(zip(scores, range(len(named))), key=lambda item: (item[0][1], item[0][0]), reverse=True)
@@ -664,7 +678,19 @@ def search(scheme, randoms=400, climbs=4, steps=150, seed=1, workers=4, extra=()
         "worst sequence": worst_sequence,
         "climbed": (climb_value, f"climbed from {starts[best_climb][0]}", climb_boxes),
         "climb single": figure(scheme, climb_boxes, False),
+        "orders": dict(named),
     }
+
+
+def dump(out, path):
+    # the worst orders of a search as literals, for the named entries of replay_orders.py
+    orders = out["orders"]
+    picks = [("worst single", out["worst single"][1]), ("worst sequence", out["worst sequence"][1])]
+    with open(path, "w") as handle:
+        for label, name in picks:
+            handle.write(f"# {label}: {name} {out['table'][name]}\n{orders[name]!r}\n")
+        handle.write(f"# climbed: {out['climbed'][1]} {out['climbed'][0]} single {out['climb single']}\n"
+                     f"{out['climbed'][2]!r}\n")
 
 
 # candidates
@@ -681,6 +707,16 @@ CANDIDATES = {
     "e48": Scheme("e: early, starving first, 48 boxes", "tiered", depth=48, short=1 << 20, rescue=8, early=True),
     "e64": Scheme("e: early, starving first, 64 boxes", "tiered", depth=64, short=1 << 20, rescue=8, early=True),
     "f64": Scheme("f: early, lowest first, 64 boxes", depth=64, short=1 << 20, early=True),
+    "q32": Scheme("q: four-box words, early, starving first, 32 boxes", "tiered", depth=32, short=1 << 20, rescue=8,
+                  early=True, boxes=4, write_port=True),
+    "q48": Scheme("q: four-box words, early, starving first, 48 boxes", "tiered", depth=48, short=1 << 20, rescue=8,
+                  early=True, boxes=4, write_port=True),
+    "q64": Scheme("q: four-box words, early, starving first, 64 boxes", "tiered", depth=64, short=1 << 20, rescue=8,
+                  early=True, boxes=4, write_port=True),
+    "ql64": Scheme("q: four-box words, early, lowest first, 64 boxes", depth=64, short=24, early=True, boxes=4,
+                   write_port=True),
+    "qu64": Scheme("q: four-box words, early, fewest pairs first, 64 boxes", "urgent", depth=64, short=1 << 20,
+                   early=True, boxes=4, write_port=True),
     "p16": Scheme("p: own copy in every bank, 16 boxes", depth=16, private=True),
     "p20": Scheme("p: own copy in every bank, 20 boxes", depth=20, private=True),
     "p24": Scheme("p: own copy in every bank, 24 boxes", depth=24, private=True),
@@ -694,6 +730,14 @@ CANDIDATES = {
     "hr64": Scheme("h: hand-off, 64 boxes in one queue a bank", "urgent", depth=64, short=1 << 20, handoff=True,
                    shared=True),
 }
+
+
+def worst_orders():
+    import replay_orders
+    named = list(replay_orders.WORST.items())
+    for group in ("WORST_A", "WORST_B"):
+        named += list(getattr(replay_orders, group, {}).items())
+    return named
 
 
 def self_test():
@@ -737,6 +781,10 @@ def main():
     parser.add_argument("--orders", action="store_true")
     parser.add_argument("--read-out", action="store_true")
     parser.add_argument("--sequences", action="store_true")
+    parser.add_argument("--aimed", action="store_true")
+    parser.add_argument("--climbs", type=int, default=4)
+    parser.add_argument("--dump")
+    parser.add_argument("--with-worst", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
@@ -747,7 +795,7 @@ def main():
     if args.sequences:
         import multiprocessing
         import replay_orders
-        named = list(replay_orders.constructed().items()) + list(replay_orders.WORST.items())
+        named = list(replay_orders.constructed().items()) + worst_orders()
         with multiprocessing.Pool(args.workers) as pool:
             found = pool.map(_pattern, [(scheme, name, boxes) for name, boxes in named])
         for (value, shape), name in found:
@@ -755,14 +803,19 @@ def main():
         (value, shape), name = max(found)
         print(f"{scheme.name}: worst over sequences of up to six batches {value} ({name}, {shape})")
         return 0
-    if args.search:
-        out = search(scheme, args.randoms, steps=args.steps, workers=args.workers)
+    if args.search or args.aimed:
+        import replay_orders
+        maker = replay_orders.split_family if args.aimed else None
+        extra = worst_orders() if args.with_worst else ()
+        out = search(scheme, args.randoms, args.climbs, args.steps, workers=args.workers, extra=extra, maker=maker)
+        if args.dump:
+            dump(out, args.dump)
         print(f"{scheme.name}: worst single {out['worst single']}, worst sequence {out['worst sequence']}, "
               f"climbed {out['climbed'][0]} ({out['climbed'][1]}, single {out['climb single']})")
         return 0
     if args.orders:
         import replay_orders
-        for name, boxes in list(replay_orders.constructed().items()) + list(replay_orders.WORST.items()):
+        for name, boxes in list(replay_orders.constructed().items()) + worst_orders():
             print(f"{name:32s} single {figure(scheme, boxes, False):4d}  sequence {figure(scheme, boxes):4d}")
         return 0
     parser.print_help()

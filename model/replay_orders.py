@@ -302,6 +302,12 @@ def constructed(seed=1):
     for b in range(BANKS):
         orders[f"one pair bank {b}"] = one_pair_bank(rng, b)
         orders[f"back-loaded bank {b}"] = back_loaded(rng, b)
+    orders["AR-5"] = starved_bank(rng)
+    orders["late bank 3"] = late_bank(rng, 3, 64)
+    orders["late bank 3, wide first"] = late_bank_wide(rng, 3, 13, False)
+    orders["full screen first"] = full_screen_first(rng)
+    orders["full screen first, bank words"] = full_screen_first(rng, "blocks")
+    orders["split pointers"] = split_pointers(rng)
     bad = {}
     for name, boxes in orders.items():
         try:
@@ -759,5 +765,204 @@ WORST = {
         (0, 3, 7, 7), (2, 5, 5, 5), (11, 14, 6, 6), (0, 3, 0, 0), (5, 8, 3, 3), (9, 12, 12, 12),
         (7, 10, 3, 3), (3, 6, 3, 3), (2, 5, 5, 5), (9, 12, 3, 3), (1, 4, 1, 1), (11, 14, 14, 14),
         (9, 12, 1, 1), (1, 4, 1, 1), (6, 9, 5, 5), (6, 9, 12, 12),
+    ],
+}
+
+
+def late_bank(rng, bank=3, early=32, words=12, shuffle=True):
+    # a few one-pair boxes of the bank early, the rest of its pairs in the last words of the store, and the
+    # other banks' columns in between; under lowest word first the bank waits while the others take every read
+    late = columns_for(bank, BANK_PAIRS - early, 4 * words, rng)
+    singles = [column(bank, 1, rng, i) for i in range(early)]
+    others = [b for b in range(BANKS) if b != bank]
+    count = SURVIVORS - len(late) - early
+    per = count // 3
+    sizes = [per + (i < count - 3 * per) for i in range(3)]
+    rest = []
+    for b, n in zip(others, sizes):
+        rest += columns_for(b, BANK_PAIRS, n, rng, even=not shuffle)
+    if shuffle:
+        rng.shuffle(rest)
+    step = max(1, len(rest) // max(1, early))
+    body = []
+    for i, box in enumerate(rest):
+        if i % step == 0 and singles:
+            body.append(singles.pop(0))
+        body.append(box)
+    body += singles
+    return check(body + late)
+
+
+def full_screen_first(rng, arrangement="shuffled", count=3):
+    # full-screen boxes first, then one-pair columns; "blocks" puts each bank's columns in words of their own
+    big = [(0, 15, 0, 15)] * count
+    left = BANK_PAIRS - 64 * count
+    slots = SURVIVORS - count
+    per = [slots // BANKS + (b < slots % BANKS) for b in range(BANKS)]
+    columns = [columns_for(b, left, per[b], rng) for b in range(BANKS)]
+    if arrangement == "shuffled":
+        singles = [box for group in columns for box in group]
+        rng.shuffle(singles)
+    elif arrangement == "blocks":
+        singles = []
+        while any(columns):
+            for group in columns:
+                singles += group[:4]
+                del group[:4]
+    else:
+        singles = [box for group in columns for box in group]
+    return check(big + singles)
+
+
+def late_bank_wide(rng, bank=3, wide=13, blocks=True, words=12):
+    # the other three banks in wide boxes first and one-pair columns after, the bank's own one-pair boxes
+    # among them and the rest of its pairs in the last words
+    others = [b for b in range(BANKS) if b != bank]
+    span = [(x0, x0 + 2) for x0 in range(14) if sorted(x % 4 for x in range(x0, x0 + 3)) == others]
+    left = BANK_PAIRS - 16 * wide
+    columns = [columns_for(b, left, left, rng) for b in others]
+    if blocks:
+        singles = []
+        while any(columns):
+            for group in columns:
+                singles += group[:4]
+                del group[:4]
+    else:
+        singles = [box for group in columns for box in group]
+        rng.shuffle(singles)
+    early = SURVIVORS - 4 * words - wide - len(singles)
+    late = columns_for(bank, BANK_PAIRS - early, 4 * words, rng)
+    own = [column(bank, 1, rng, i) for i in range(early)]
+    body = [(*rng.choice(span), 0, 15) for _ in range(wide)]
+    step = max(1, len(singles) // max(1, early))
+    for i, box in enumerate(singles):
+        if i % step == 0 and own:
+            body.append(own.pop(0))
+        body.append(box)
+    return check(body + own + late)
+
+
+def split_pointers(rng, offsets=(0, 13, 26, 39), tall=13):
+    # one box of every bank in each four-box word, each bank's tall columns in a block of its own, so that
+    # the banks pass the same words at different times and each needs its own read for a one-pair box
+    lists = []
+    for b in range(BANKS):
+        singles = [column(b, 1, rng, i) for i in range(64 - tall)]
+        block = columns_for(b, BANK_PAIRS - len(singles), tall, rng)
+        at = min(offsets[b], len(singles))
+        lists.append(singles[:at] + block + singles[at:])
+    return check([lists[b][w] for w in range(64) for b in range(BANKS)])
+
+
+def split_family(rng):
+    # random members of the families that keep the banks' pointers on different words
+    kind = rng.randrange(4)
+    if kind == 0:
+        return split_pointers(rng, [rng.randrange(52) for _ in range(BANKS)], rng.randrange(13, 17))
+    if kind == 1:
+        return thin_thick(rng, rng.randrange(20, 64), rng.random() < 0.5, rng.choice((8, 20, 40, 60)))
+    if kind == 2:
+        late, early = rng.sample(range(BANKS), 2)
+        return desync(rng, late, early)
+    return full_screen_first(rng, rng.choice(("shuffled", "blocks", "bank")), rng.randrange(1, 4))
+
+
+WORST_A = {
+    # 584 cycles in sequence, 561 alone, for four-box words, starving first, 32 boxes; climbed from sweep and rescue
+    # (64 boxes)
+    "four-box words, starving first, 32 boxes": [
+        (13, 13, 14, 14), (14, 14, 4, 4), (3, 3, 15, 15), (3, 3, 12, 12), (13, 13, 5, 5), (0, 0, 8, 8),
+        (3, 3, 5, 5), (0, 0, 13, 13), (6, 6, 12, 12), (8, 8, 4, 4), (0, 0, 12, 12), (15, 15, 15, 15),
+        (3, 3, 6, 6), (5, 5, 6, 6), (15, 15, 3, 3), (11, 11, 0, 0), (9, 9, 3, 3), (12, 12, 14, 14),
+        (8, 8, 15, 15), (11, 11, 8, 8), (0, 0, 7, 7), (10, 10, 9, 9), (4, 4, 14, 14), (3, 3, 3, 3),
+        (7, 7, 1, 1), (8, 8, 5, 5), (11, 11, 10, 10), (15, 15, 8, 8), (7, 7, 15, 15), (6, 6, 14, 14),
+        (7, 7, 7, 7), (4, 4, 6, 6), (14, 14, 10, 10), (12, 12, 2, 2), (9, 9, 13, 13), (11, 11, 1, 1),
+        (13, 13, 4, 4), (13, 13, 3, 3), (6, 6, 10, 10), (11, 11, 10, 10), (4, 4, 4, 4), (2, 2, 5, 5),
+        (12, 12, 11, 11), (13, 13, 7, 7), (7, 7, 13, 13), (6, 6, 15, 15), (6, 6, 5, 5), (12, 12, 12, 12),
+        (12, 12, 2, 2), (5, 5, 12, 12), (10, 10, 3, 3), (12, 12, 12, 12), (8, 8, 2, 2), (14, 14, 0, 0),
+        (11, 11, 15, 15), (0, 0, 12, 12), (4, 4, 3, 3), (4, 4, 8, 8), (0, 0, 12, 12), (10, 10, 7, 7),
+        (14, 14, 5, 5), (15, 15, 8, 8), (1, 1, 5, 5), (9, 9, 8, 8), (3, 3, 3, 3), (5, 5, 10, 10),
+        (4, 4, 15, 15), (8, 8, 11, 11), (15, 15, 3, 3), (6, 6, 15, 15), (10, 10, 13, 13), (3, 3, 7, 7),
+        (7, 7, 5, 5), (14, 14, 5, 5), (4, 4, 6, 6), (1, 1, 6, 6), (9, 9, 12, 12), (2, 2, 13, 13),
+        (4, 4, 12, 12), (12, 12, 0, 0), (1, 1, 0, 0), (12, 12, 11, 11), (15, 15, 4, 4), (5, 5, 3, 3),
+        (0, 0, 14, 14), (8, 8, 15, 15), (11, 11, 1, 1), (7, 7, 2, 2), (8, 8, 13, 13), (10, 10, 3, 3),
+        (7, 7, 10, 10), (4, 4, 3, 3), (7, 7, 5, 5), (8, 8, 5, 5), (7, 7, 15, 15), (2, 2, 11, 11),
+        (10, 10, 9, 9), (0, 0, 7, 7), (2, 2, 10, 10), (3, 3, 6, 6), (7, 7, 2, 2), (5, 5, 4, 4),
+        (12, 12, 0, 0), (15, 15, 9, 9), (14, 14, 10, 10), (14, 14, 2, 2), (12, 12, 15, 15), (8, 8, 1, 1),
+        (6, 6, 13, 13), (2, 2, 11, 11), (9, 9, 4, 4), (8, 8, 7, 7), (5, 5, 13, 13), (1, 1, 12, 12),
+        (1, 1, 14, 14), (0, 0, 12, 12), (6, 6, 0, 0), (13, 13, 6, 6), (11, 11, 12, 12), (12, 12, 12, 12),
+        (4, 4, 3, 3), (10, 10, 9, 9), (3, 3, 14, 14), (9, 9, 12, 12), (4, 4, 14, 14), (2, 2, 14, 14),
+        (2, 2, 13, 13), (3, 3, 1, 1), (4, 4, 14, 14), (14, 14, 7, 7), (10, 10, 0, 0), (0, 0, 10, 10),
+        (6, 6, 10, 10), (9, 9, 8, 8), (5, 5, 4, 4), (8, 8, 12, 12), (11, 11, 6, 6), (15, 15, 10, 10),
+        (1, 1, 5, 5), (9, 9, 13, 13), (15, 15, 4, 4), (0, 0, 0, 0), (7, 7, 0, 0), (4, 4, 1, 1),
+        (13, 13, 13, 13), (11, 11, 3, 3), (1, 1, 0, 0), (12, 12, 8, 8), (15, 15, 4, 4), (5, 5, 1, 1),
+        (8, 8, 5, 5), (4, 4, 15, 15), (6, 6, 4, 4), (8, 8, 12, 12), (11, 11, 3, 3), (2, 2, 4, 4),
+        (10, 10, 9, 9), (0, 0, 6, 6), (13, 13, 10, 10), (4, 4, 12, 12), (11, 11, 10, 10), (13, 13, 15, 15),
+        (14, 14, 15, 15), (10, 10, 9, 9), (3, 3, 6, 7), (15, 15, 9, 9), (3, 3, 11, 11), (15, 15, 7, 7),
+        (2, 2, 9, 9), (2, 2, 15, 15), (0, 0, 5, 5), (14, 14, 13, 13), (11, 11, 2, 2), (8, 8, 8, 8),
+        (3, 3, 10, 10), (2, 2, 13, 14), (2, 2, 6, 6), (12, 12, 9, 9), (15, 15, 11, 11), (1, 1, 7, 7),
+        (9, 9, 4, 4), (11, 11, 1, 1), (0, 0, 12, 12), (7, 7, 10, 10), (6, 6, 6, 6), (2, 2, 2, 2),
+        (5, 5, 8, 8), (4, 4, 2, 2), (1, 1, 4, 4), (10, 10, 9, 9), (9, 9, 0, 0), (12, 12, 5, 5),
+        (3, 3, 3, 3), (15, 15, 12, 12), (11, 11, 9, 9), (9, 9, 12, 12), (10, 10, 12, 12), (10, 10, 12, 12),
+        (11, 11, 1, 1), (7, 7, 2, 2), (2, 2, 4, 4), (2, 2, 10, 10), (15, 15, 15, 15), (3, 3, 15, 15),
+        (10, 10, 12, 12), (1, 1, 0, 0), (7, 7, 14, 14), (5, 5, 0, 0), (7, 7, 3, 3), (2, 2, 6, 6),
+        (9, 9, 5, 5), (13, 13, 1, 1), (5, 5, 15, 15), (7, 7, 11, 11), (13, 13, 9, 9), (6, 6, 2, 2),
+        (13, 13, 15, 15), (10, 10, 5, 5), (1, 1, 7, 7), (12, 12, 1, 1), (9, 9, 6, 6), (14, 14, 15, 15),
+        (9, 9, 2, 2), (5, 5, 0, 1), (6, 6, 6, 6), (14, 14, 2, 2), (1, 1, 0, 0), (0, 0, 3, 3),
+        (5, 5, 0, 0), (9, 9, 9, 9), (1, 1, 5, 5), (0, 15, 0, 15), (0, 15, 0, 15), (6, 6, 14, 14),
+        (9, 9, 13, 13), (6, 6, 15, 15), (14, 14, 3, 3), (1, 1, 1, 1), (8, 8, 10, 10), (3, 3, 15, 15),
+        (5, 5, 13, 13), (6, 6, 3, 3), (1, 1, 11, 11), (0, 15, 0, 15), (14, 14, 10, 10), (12, 12, 13, 13),
+        (14, 14, 15, 15), (5, 5, 0, 0), (5, 5, 15, 15), (13, 13, 3, 3), (8, 8, 11, 11), (0, 0, 6, 6),
+        (1, 1, 2, 2), (13, 13, 10, 10), (13, 13, 8, 8), (10, 10, 2, 2),
+    ],
+}
+
+
+WORST_B = {
+    # 563 cycles in sequence, 542 alone, for the own copy in every bank, 20 boxes; climbed from all-bank, aimed search
+    "own copy in every bank, 20 boxes, aimed search": [
+        (11, 14, 13, 13), (7, 10, 5, 5), (2, 5, 12, 12), (11, 14, 4, 4), (5, 8, 13, 13), (7, 10, 2, 2),
+        (9, 12, 1, 1), (2, 5, 6, 6), (7, 10, 10, 10), (3, 6, 2, 2), (7, 10, 4, 4), (1, 4, 6, 6),
+        (12, 15, 4, 4), (5, 8, 13, 13), (9, 12, 14, 14), (8, 11, 10, 10), (10, 13, 7, 7), (2, 5, 8, 8),
+        (4, 7, 11, 11), (2, 5, 5, 5), (5, 8, 5, 5), (10, 13, 9, 9), (3, 6, 1, 1), (8, 11, 6, 6),
+        (12, 15, 4, 4), (9, 12, 2, 2), (9, 12, 13, 13), (1, 4, 7, 7), (5, 8, 15, 15), (3, 6, 13, 13),
+        (11, 14, 14, 14), (11, 14, 7, 7), (10, 13, 6, 6), (12, 15, 12, 12), (1, 4, 8, 8), (1, 4, 7, 7),
+        (0, 3, 11, 11), (11, 14, 1, 1), (12, 15, 13, 13), (9, 12, 12, 12), (6, 9, 5, 5), (9, 12, 14, 14),
+        (11, 14, 13, 13), (8, 11, 8, 8), (3, 6, 11, 11), (5, 8, 0, 0), (0, 3, 1, 1), (6, 9, 15, 15),
+        (6, 9, 0, 0), (3, 6, 3, 3), (3, 6, 3, 3), (10, 13, 15, 15), (11, 14, 11, 11), (2, 5, 6, 6),
+        (0, 3, 0, 0), (10, 13, 14, 14), (12, 15, 8, 8), (9, 12, 15, 15), (3, 6, 9, 9), (2, 5, 13, 13),
+        (2, 5, 14, 14), (1, 4, 14, 14), (6, 9, 5, 5), (9, 12, 2, 2), (10, 13, 7, 7), (7, 10, 11, 11),
+        (7, 10, 0, 0), (7, 10, 9, 9), (8, 11, 11, 11), (0, 3, 2, 2), (12, 15, 0, 0), (10, 13, 3, 3),
+        (6, 9, 6, 6), (5, 8, 4, 4), (9, 12, 2, 2), (6, 9, 12, 12), (12, 15, 3, 3), (12, 15, 0, 0),
+        (1, 4, 15, 15), (7, 10, 6, 6), (2, 5, 6, 6), (5, 8, 15, 15), (10, 13, 5, 5), (10, 13, 8, 8),
+        (4, 7, 3, 3), (11, 14, 10, 10), (5, 8, 8, 8), (2, 5, 14, 14), (1, 4, 5, 5), (11, 14, 4, 4),
+        (10, 13, 15, 15), (12, 15, 7, 7), (12, 15, 0, 0), (9, 12, 14, 14), (2, 5, 6, 6), (6, 9, 9, 9),
+        (2, 5, 3, 3), (5, 8, 9, 9), (1, 4, 4, 4), (6, 9, 9, 9), (12, 15, 3, 3), (9, 12, 14, 14),
+        (9, 12, 1, 1), (8, 11, 2, 2), (7, 10, 3, 3), (10, 13, 3, 3), (12, 15, 8, 8), (9, 12, 3, 3),
+        (1, 4, 8, 8), (11, 14, 12, 12), (1, 4, 0, 0), (5, 8, 5, 5), (3, 6, 11, 11), (4, 7, 13, 13),
+        (0, 3, 12, 12), (2, 5, 0, 0), (11, 14, 7, 7), (3, 6, 8, 8), (4, 7, 12, 12), (10, 13, 13, 13),
+        (5, 8, 7, 7), (8, 11, 12, 12), (6, 9, 8, 8), (9, 12, 7, 7), (12, 15, 2, 2), (1, 4, 15, 15),
+        (2, 5, 6, 6), (5, 8, 8, 8), (6, 9, 12, 12), (9, 12, 13, 13), (2, 5, 10, 10), (0, 3, 2, 2),
+        (6, 9, 3, 3), (10, 13, 0, 0), (11, 14, 10, 10), (9, 12, 0, 0), (1, 4, 14, 14), (6, 9, 10, 10),
+        (11, 14, 5, 5), (11, 14, 8, 8), (6, 9, 5, 5), (12, 15, 10, 10), (11, 14, 11, 11), (5, 8, 0, 0),
+        (10, 13, 11, 11), (12, 15, 10, 10), (2, 5, 3, 3), (1, 4, 1, 1), (11, 14, 11, 11), (1, 4, 5, 5),
+        (5, 8, 0, 0), (0, 3, 0, 0), (11, 14, 8, 8), (6, 9, 8, 8), (0, 3, 8, 8), (2, 5, 0, 0),
+        (7, 10, 15, 15), (10, 13, 6, 6), (12, 15, 9, 9), (3, 6, 1, 1), (9, 12, 5, 5), (2, 5, 9, 9),
+        (9, 12, 8, 8), (12, 15, 2, 2), (1, 4, 2, 2), (7, 10, 5, 5), (10, 13, 8, 8), (3, 6, 9, 9),
+        (11, 14, 14, 14), (4, 7, 0, 0), (5, 8, 9, 9), (5, 8, 3, 3), (5, 8, 7, 7), (0, 3, 15, 15),
+        (8, 11, 12, 12), (1, 4, 8, 8), (0, 3, 11, 11), (9, 12, 10, 10), (5, 8, 3, 3), (11, 14, 13, 13),
+        (5, 8, 10, 10), (8, 11, 13, 13), (9, 12, 9, 9), (7, 10, 5, 5), (3, 6, 12, 12), (2, 5, 8, 8),
+        (8, 11, 2, 2), (5, 8, 9, 9), (2, 5, 2, 2), (2, 5, 15, 15), (6, 9, 4, 4), (9, 12, 12, 12),
+        (5, 8, 3, 3), (0, 3, 0, 0), (11, 14, 6, 6), (2, 5, 5, 5), (0, 3, 7, 7), (11, 14, 11, 11),
+        (8, 11, 9, 9), (5, 8, 1, 1), (1, 4, 5, 5), (10, 13, 7, 7), (7, 10, 8, 8), (8, 11, 0, 0),
+        (0, 3, 13, 13), (0, 3, 6, 6), (3, 6, 5, 5), (5, 8, 3, 3), (4, 7, 7, 7), (9, 12, 3, 3),
+        (10, 13, 0, 0), (2, 5, 5, 5), (7, 10, 3, 3), (10, 13, 3, 3), (8, 11, 4, 4), (1, 4, 1, 1),
+        (6, 9, 12, 12), (2, 5, 5, 5), (9, 12, 3, 3), (7, 10, 3, 3), (11, 14, 14, 14), (9, 12, 1, 1),
+        (0, 3, 12, 12), (6, 9, 5, 5), (6, 9, 12, 12), (7, 10, 12, 12), (5, 8, 10, 10), (11, 14, 1, 1),
+        (11, 14, 12, 12), (6, 9, 0, 0), (3, 6, 11, 11), (6, 9, 1, 1), (1, 4, 8, 8), (9, 12, 5, 5),
+        (6, 9, 6, 6), (6, 9, 3, 3), (11, 14, 12, 12), (3, 6, 1, 1), (2, 5, 8, 8), (2, 5, 7, 7),
+        (10, 13, 4, 4), (2, 5, 6, 6), (11, 14, 7, 7), (9, 12, 0, 0), (4, 7, 7, 7), (2, 5, 14, 14),
+        (3, 6, 7, 7), (5, 8, 15, 15), (7, 10, 12, 12), (10, 13, 7, 7), (5, 8, 8, 8), (9, 12, 7, 7),
+        (9, 12, 13, 13), (10, 13, 13, 13), (5, 8, 8, 8), (1, 4, 1, 1),
     ],
 }
