@@ -1,6 +1,7 @@
 {
   "top": "tsu",
   "files": [
+    "rtl/tsu_config.sv",
     "rtl/tsu_clock_gate.sv",
     "rtl/tsu_sync.sv",
     "rtl/tsu_sram_64x256.sv",

@@ -394,6 +394,42 @@ def adverse(rng):
     # then AR-1's order in the sequence of up to six batches that the model found slowest for it
     orders += [replay_orders.ar1(rng), replay_orders.ar1(rng), [four_pair_box(rng, "all") for _ in range(256)]]
     orders += [replay_orders.ar1(rng) for _ in range(3)]
+    # a batch whose one-tile boxes come last, so that each queue holds few pairs as the bank turns to the next
+    # batch, then three all-bank batches (DB-10)
+    tail = [(0, 3, 0, 1)] * 96 + [(0, 3, 0, 0)] * 32 + [(column, column, 0, 0) for _ in range(32) for column in range(4)]
+    orders += [tail] + [[four_pair_box(rng, "all") for _ in range(256)] for _ in range(3)]
+    stream = Stream(rng)
+    for boxes in orders:
+        for box in boxes:
+            stream.beat(boxed(rng, box))
+    return stream.finish()
+
+
+def derivative_worst():
+    # the derivative's own search results once they are listed, else the search's entry for its scheme
+    found = getattr(replay_orders, "WORST_B", None)
+    if found:
+        return list(found.values())
+    return [replay_orders.WORST["own copy in every bank, 20 boxes"]]
+
+
+def adverse_b(rng):
+    # the derivative's worst orders, each twice between all-bank batches, then the two starving families,
+    # AR-5's order and AR-1's order in its six-batch sequence
+    orders = [[four_pair_box(rng, "all") for _ in range(256)]]
+    for worst in derivative_worst():
+        orders += [worst, worst]
+    late = replay_orders.late_bank(rng)
+    wide_first = replay_orders.full_screen_first(rng)
+    orders += [late, late, wide_first, wide_first, [four_pair_box(rng, "all") for _ in range(256)]]
+    starved = replay_orders.starved_bank(rng)
+    orders += [starved, starved]
+    orders += [replay_orders.ar1(rng), replay_orders.ar1(rng), [four_pair_box(rng, "all") for _ in range(256)]]
+    orders += [replay_orders.ar1(rng) for _ in range(3)]
+    # a batch whose one-tile boxes come last, so that each queue holds few pairs as the bank turns to the next
+    # batch, then three all-bank batches (DB-10)
+    tail = [(0, 3, 0, 1)] * 96 + [(0, 3, 0, 0)] * 32 + [(column, column, 0, 0) for _ in range(32) for column in range(4)]
+    orders += [tail] + [[four_pair_box(rng, "all") for _ in range(256)] for _ in range(3)]
     stream = Stream(rng)
     for boxes in orders:
         for box in boxes:
@@ -614,8 +650,28 @@ def resets(rng):
     return stream.finish()
 
 
+def rejected(rng):
+    kind = rng.randrange(4)
+    if kind == 0:
+        return zero_area(rng)
+    if kind == 1:
+        return sample_free(rng)
+    if kind == 2:
+        return off_screen(rng)
+    tx, ty = rng.randrange(16), rng.randrange(16)
+    return triangle_in_tiles(rng, tx, tx, ty, ty, facing=-1)
+
+
 def deadlock(rng):
     stream = Stream(rng)
+
+    # from idle, one-pair boxes of bank 2 at survivors 0 and 2 with rejects between them (DB-1): a bank
+    # that reads its word before survivor 2 is written would never replay survivor 2
+    for number, box in enumerate(((2, 2, 5, 5), (0, 0, 9, 9), (6, 6, 12, 12))):
+        if number > 0:
+            for _ in range(24):
+                stream.beat(rejected(rng))
+        stream.beat(boxed(rng, box), last=number == 2)
 
     def lone_batches(count):
         for _ in range(count):
@@ -686,6 +742,7 @@ RUNS = {
     "random": (random_run, 909),
     "uneven": (uneven, 1010),
     "adverse": (adverse, 1111),
+    "adverse_b": (adverse_b, 1313),
     "readout": (readout, 1212),
 }
 
@@ -730,6 +787,8 @@ def check_run(name, segments, result):
         assert len(full) == len(result.batches) == 4
     if name == "adverse":
         assert len(full) == len(result.batches) == 13
+    if name == "adverse_b":
+        assert len(full) == len(result.batches) == 18 + 2 * len(derivative_worst())
     if name == "readout":
         assert len(full) == len(result.batches) == 5
         assert len(bin_words(result.batches[1].boxes)) == 352
@@ -746,7 +805,8 @@ def check_run(name, segments, result):
                       if decide(unpack_beat(word)[0], segment.config)[0] is None)
         assert counts[0] == opening and result.batches[0].reason == "tlast", counts
     if name == "deadlock":
-        assert counts[:5] == [1] * 5
+        assert counts[:6] == [3] + [1] * 5 and result.batches[0].reason == "tlast", counts
+        assert result.batches[0].pairs == [1, 0, 2, 0], result.batches[0].pairs
     if name == "random":
         facts = gradient_facts(segments)
         assert all(facts.values()), facts

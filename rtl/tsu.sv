@@ -1,5 +1,6 @@
 module tsu #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 2,
+  parameter bit BOX_COPIES = tsu_config::BOX_COPIES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -263,6 +264,10 @@ module tsu #(
   logic [6:0]   replay_index1;
   logic [19:0]  queue_free;
   logic [3:0]   queue_short;
+  logic [7:0]   cnt_number;
+  logic         cnt_close;
+  logic [1:0]   batch_ready;
+  logic [7:0]   copy_fetched;
   logic [3:0]   bank_busy;
   logic         ctrl_busy;
 
@@ -278,7 +283,9 @@ module tsu #(
   logic [3:0]   window_push;
   logic         out_busy;
 
-  tsu_bin_ctrl u_bin_ctrl (
+  tsu_bin_ctrl #(
+    .BOX_COPIES (BOX_COPIES)
+  ) u_bin_ctrl (
     .clk             (clk),
     .core_rst        (core_rst),
     .test_en         (scan_en),
@@ -298,6 +305,10 @@ module tsu #(
     .cnt_valid       (cnt_valid),
     .cnt_parity      (cnt_parity),
     .cnt_box         (cnt_box),
+    .cnt_number      (cnt_number),
+    .cnt_close       (cnt_close),
+    .batch_ready     (batch_ready),
+    .copy_fetched    (copy_fetched),
     .scan_start      (scan_start),
     .scan_turn       (scan_turn),
     .count_held      (count_held),
@@ -315,7 +326,8 @@ module tsu #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     tsu_bin_bank #(
-      .BANK (bank)
+      .BANK       (bank),
+      .BOX_COPIES (BOX_COPIES)
     ) u_bank (
       .clk           (clk),
       .core_rst      (core_rst),
@@ -323,6 +335,10 @@ module tsu #(
       .cnt_valid     (cnt_valid),
       .cnt_parity    (cnt_parity),
       .cnt_box       (cnt_box),
+      .cnt_number    (cnt_number),
+      .cnt_close     (cnt_close),
+      .batch_ready   (batch_ready),
+      .copy_fetched  (copy_fetched[2 * bank +: 2]),
       .scan_start    (scan_start),
       .scan_turn     (scan_turn),
       .count_held    (count_held[2 * bank +: 2]),

@@ -1,5 +1,6 @@
 module tsu_bin_bank #(
-  parameter int BANK = 0
+  parameter int BANK = 0,
+  parameter bit BOX_COPIES = 1'b0
 ) (
   input  logic         clk,
   input  logic         core_rst,
@@ -8,6 +9,10 @@ module tsu_bin_bank #(
   input  logic         cnt_valid,
   input  logic         cnt_parity,
   input  logic [15:0]  cnt_box,
+  input  logic [7:0]   cnt_number,
+  input  logic         cnt_close,
+  input  logic [1:0]   batch_ready,
+  output logic [1:0]   copy_fetched,
 
   input  logic         scan_start,
   input  logic         scan_turn,
@@ -42,7 +47,10 @@ module tsu_bin_bank #(
     rst_local <= core_rst;
   end
 
-  localparam int DEPTH = 16;
+  // a bank with its own copy of the boxes reads four boxes a word, and its queue covers the cycles from
+  // a read to the first pair of its boxes
+  localparam int DEPTH = BOX_COPIES ? 20 : 16;
+  localparam int LANES = BOX_COPIES ? 4 : 2;
   localparam int WINDOW = 6;
   localparam int SHORT = 24;
 
@@ -414,46 +422,72 @@ module tsu_bin_bank #(
   entry_t      queue [DEPTH];
   logic [4:0]  queue_count;
   logic        replay_valid;
-  logic [31:0] replay_word;
+  logic [16 * LANES - 1:0] replay_word;
   logic [6:0]  replay_index;
-  logic        push_low;
-  logic        push_high;
+  logic        queue_push;
   logic        pop;
-  logic [DEPTH:0] count_at;
-  logic [DEPTH - 1:0] low_at;
-  logic [DEPTH - 1:0] high_at;
   logic [4:0]  count_keep;
   logic [4:0]  count_pop;
   logic [4:0]  free_keep;
   logic [4:0]  free_pop;
-  entry_t      low_entry;
-  entry_t      high_entry;
   entry_t      queue_next [DEPTH];
 
-  assign push_low     = replay_valid && box_touches(replay_word[7:0]);
-  assign push_high    = replay_valid && box_touches(replay_word[23:16]);
-  assign low_entry    = box_entry(replay_word[15:0], {replay_index, 1'b0});
-  assign high_entry   = box_entry(replay_word[31:16], {replay_index, 1'b1});
-
   // the replay word is registered here before its boxes are split, because it arrives over a long wire
+  logic                    word_take;
+  logic [16 * LANES - 1:0] word_in;
+  logic [6:0]              index_in;
+
+  if (BOX_COPIES) begin : g_copy
+    logic [63:0] copy_word;
+    logic [5:0]  copy_index;
+
+    tsu_box_copy u_copy (
+      .clk          (clk),
+      .rst          (rst_local),
+      .test_en      (test_en),
+      .cnt_valid    (cnt_valid),
+      .cnt_number   (cnt_number),
+      .cnt_close    (cnt_close),
+      .count_valid  (count_valid),
+      .count_parity (count_parity),
+      .count_box    (count_box),
+      .count_touch  (box_touches(count_box[7:0])),
+      .batch_ready  (batch_ready),
+      .queue_free   (queue_free),
+      .landing      (replay_valid),
+      .word_valid   (word_take),
+      .word         (copy_word),
+      .word_index   (copy_index),
+      .fetched      (copy_fetched)
+    );
+
+    assign word_in  = copy_word;
+    assign index_in = {1'b0, copy_index};
+  end else begin : g_shared
+    assign word_take    = replay_take;
+    assign word_in      = replay_parity ? replay_word1 : replay_word0;
+    assign index_in     = replay_parity ? replay_index1 : replay_index0;
+    assign copy_fetched = '0;
+  end
+
   logic replay_clk;
 
   tsu_clock_gate u_replay_gate (
     .clk     (clk),
-    .en      (rst_local | replay_take | replay_valid),
+    .en      (rst_local | word_take | replay_valid),
     .test_en (test_en),
     .gclk    (replay_clk)
   );
 
   always_ff @(posedge replay_clk) begin
-    if (replay_take) begin
-      replay_word  <= replay_parity ? replay_word1 : replay_word0;
-      replay_index <= replay_parity ? replay_index1 : replay_index0;
+    if (word_take) begin
+      replay_word  <= word_in;
+      replay_index <= index_in;
     end
     if (rst_local) begin
       replay_valid <= 1'b0;
     end else begin
-      replay_valid <= replay_take;
+      replay_valid <= word_take;
     end
   end
 
@@ -468,55 +502,13 @@ module tsu_bin_bank #(
 
   tsu_clock_gate u_queue_gate (
     .clk     (clk),
-    .en      (rst_local | push_low | push_high | pop),
+    .en      (rst_local | queue_push | pop),
     .test_en (test_en),
     .gclk    (queue_clk)
   );
 
-  // pop comes late in the cycle, so the counts and entry selects are formed for both of its values first
-  assign count_keep = queue_count + 5'(push_low) + 5'(push_high);
-  assign count_pop  = queue_count - 5'd1 + 5'(push_low) + 5'(push_high);
-  assign free_keep  = queue_free - 5'(push_low) - 5'(push_high);
-  assign free_pop   = queue_free + 5'd1 - 5'(push_low) - 5'(push_high);
-
-  always_comb begin
-    for (int i = 0; i <= DEPTH; i++) begin
-      count_at[i] = queue_count == 5'(i);
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      low_at[i] = push_low && (pop ? count_at[i + 1] : count_at[i]);
-      if (i == 0) begin
-        high_at[i] = push_high && !push_low && (pop ? count_at[1] : count_at[0]);
-      end else begin
-        high_at[i] = push_high && (pop ? (push_low ? count_at[i] : count_at[i + 1])
-                                       : (push_low ? count_at[i - 1] : count_at[i]));
-      end
-    end
-  end
-
-  always_ff @(posedge queue_clk) begin
-    if (rst_local) begin
-      queue_count <= '0;
-      queue_free  <= 5'(DEPTH);
-    end else begin
-      queue_count <= pop ? count_pop : count_keep;
-      queue_free  <= pop ? free_pop : free_keep;
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      if (low_at[i]) begin
-        queue[i] <= low_entry;
-      end else if (high_at[i]) begin
-        queue[i] <= high_entry;
-      end else if (pop) begin
-        queue[i] <= queue_next[i];
-      end
-    end
-  end
-
   // pairs waiting in the queue, counted a cycle after the push; the controller serves a bank only while it
   // is short of work
-  // the pairs of the boxes pushed are summed in the cycle of the push, and emit, which comes late, picks
-  // between the two sums
   logic        pushed;
   logic [7:0]  arriving;
   logic [9:0]  queue_work;
@@ -524,31 +516,148 @@ module tsu_bin_bank #(
   logic [9:0]  work_emit;
   logic [9:0]  work_next;
 
-  assign work_keep = queue_work + 10'(arriving);
-  assign work_emit = queue_work + 10'(arriving) - 10'd1;
-  assign work_next = emit ? work_emit : work_keep;
+  // four boxes a word from the bank's own copy; a box's place follows the boxes of the word ahead of it
+  if (BOX_COPIES) begin : g_four_boxes
+    localparam int LANE_BITS = $clog2(LANES);
 
-  logic work_clk;
+    logic [LANES - 1:0] push;
+    logic [2:0]         pushes;
+    logic [2:0]         ahead [LANES];
+    entry_t             lane_entry [LANES];
+    logic [DEPTH - 1:0] slot_write;
+    entry_t             slot_entry [DEPTH];
 
-  tsu_clock_gate u_work_gate (
-    .clk     (clk),
-    .en      (rst_local | push_low | push_high | pushed | emit |
-              (queue_short != (queue_work < 10'(SHORT)))),
-    .test_en (test_en),
-    .gclk    (work_clk)
-  );
+    always_comb begin
+      pushes = '0;
+      for (int k = 0; k < LANES; k++) begin
+        push[k]       = replay_valid && box_touches(replay_word[16 * k +: 8]);
+        lane_entry[k] = box_entry(replay_word[16 * k +: 16], (8'(replay_index) << LANE_BITS) | 8'(k));
+        ahead[k]      = pushes;
+        pushes        = pushes + 3'(push[k]);
+      end
+    end
 
-  always_ff @(posedge work_clk) begin
-    arriving <= (push_low ? 8'(box_pairs(low_entry[11:0])) : 8'd0) +
-                (push_high ? 8'(box_pairs(high_entry[11:0])) : 8'd0);
-    if (rst_local) begin
-      pushed      <= 1'b0;
-      queue_work  <= '0;
-      queue_short <= 1'b1;
-    end else begin
-      pushed      <= push_low | push_high;
-      queue_work  <= work_next;
-      queue_short <= queue_work < 10'(SHORT);
+    assign queue_push = push != '0;
+    assign count_keep = queue_count + 5'(pushes);
+    assign count_pop  = queue_count - 5'd1 + 5'(pushes);
+    assign free_keep  = queue_free - 5'(pushes);
+    assign free_pop   = queue_free + 5'd1 - 5'(pushes);
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_write[i] = 1'b0;
+        slot_entry[i] = '0;
+        for (int k = 0; k < LANES; k++) begin
+          if (push[k] && (pop ? (queue_count + 5'(ahead[k]) == 5'(i + 1)) : (queue_count + 5'(ahead[k]) == 5'(i)))) begin
+            slot_write[i] = 1'b1;
+            slot_entry[i] = slot_entry[i] | lane_entry[k];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (rst_local) begin
+        queue_count <= '0;
+        queue_free  <= 5'(DEPTH);
+      end else begin
+        queue_count <= pop ? count_pop : count_keep;
+        queue_free  <= pop ? free_pop : free_keep;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (slot_write[i]) begin
+          queue[i] <= slot_entry[i];
+        end else if (pop) begin
+          queue[i] <= queue_next[i];
+        end
+      end
+    end
+
+    // the shared store's arbitration alone reads the queued work
+    assign queue_short = 1'b0;
+  end else begin : g_two_boxes
+    logic               push_low;
+    logic               push_high;
+    logic [DEPTH:0]     count_at;
+    logic [DEPTH - 1:0] low_at;
+    logic [DEPTH - 1:0] high_at;
+    entry_t             low_entry;
+    entry_t             high_entry;
+
+    assign push_low   = replay_valid && box_touches(replay_word[7:0]);
+    assign push_high  = replay_valid && box_touches(replay_word[23:16]);
+    assign low_entry  = box_entry(replay_word[15:0], {replay_index, 1'b0});
+    assign high_entry = box_entry(replay_word[31:16], {replay_index, 1'b1});
+    assign queue_push = push_low | push_high;
+
+    // pop comes late in the cycle, so the counts and entry selects are formed for both of its values first
+    assign count_keep = queue_count + 5'(push_low) + 5'(push_high);
+    assign count_pop  = queue_count - 5'd1 + 5'(push_low) + 5'(push_high);
+    assign free_keep  = queue_free - 5'(push_low) - 5'(push_high);
+    assign free_pop   = queue_free + 5'd1 - 5'(push_low) - 5'(push_high);
+
+    always_comb begin
+      for (int i = 0; i <= DEPTH; i++) begin
+        count_at[i] = queue_count == 5'(i);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        low_at[i] = push_low && (pop ? count_at[i + 1] : count_at[i]);
+        if (i == 0) begin
+          high_at[i] = push_high && !push_low && (pop ? count_at[1] : count_at[0]);
+        end else begin
+          high_at[i] = push_high && (pop ? (push_low ? count_at[i] : count_at[i + 1])
+                                         : (push_low ? count_at[i - 1] : count_at[i]));
+        end
+      end
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (rst_local) begin
+        queue_count <= '0;
+        queue_free  <= 5'(DEPTH);
+      end else begin
+        queue_count <= pop ? count_pop : count_keep;
+        queue_free  <= pop ? free_pop : free_keep;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (low_at[i]) begin
+          queue[i] <= low_entry;
+        end else if (high_at[i]) begin
+          queue[i] <= high_entry;
+        end else if (pop) begin
+          queue[i] <= queue_next[i];
+        end
+      end
+    end
+
+    // the pairs of the boxes pushed are summed in the cycle of the push, and emit, which comes late, picks
+    // between the two sums
+    assign work_keep = queue_work + 10'(arriving);
+    assign work_emit = queue_work + 10'(arriving) - 10'd1;
+    assign work_next = emit ? work_emit : work_keep;
+
+    logic work_clk;
+
+    tsu_clock_gate u_work_gate (
+      .clk     (clk),
+      .en      (rst_local | push_low | push_high | pushed | emit |
+                (queue_short != (queue_work < 10'(SHORT)))),
+      .test_en (test_en),
+      .gclk    (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+      arriving <= (push_low ? 8'(box_pairs(low_entry[11:0])) : 8'd0) +
+                  (push_high ? 8'(box_pairs(high_entry[11:0])) : 8'd0);
+      if (rst_local) begin
+        pushed      <= 1'b0;
+        queue_work  <= '0;
+        queue_short <= 1'b1;
+      end else begin
+        pushed      <= push_low | push_high;
+        queue_work  <= work_next;
+        queue_short <= queue_work < 10'(SHORT);
+      end
     end
   end
 

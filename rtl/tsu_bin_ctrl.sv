@@ -1,4 +1,6 @@
-module tsu_bin_ctrl (
+module tsu_bin_ctrl #(
+  parameter bit BOX_COPIES = 1'b0
+) (
   input  logic         clk,
   input  logic         core_rst,
   input  logic         test_en,
@@ -21,6 +23,10 @@ module tsu_bin_ctrl (
   output logic         cnt_valid,
   output logic         cnt_parity,
   output logic [15:0]  cnt_box,
+  output logic [7:0]   cnt_number,
+  output logic         cnt_close,
+  output logic [1:0]   batch_ready,
+  input  logic [7:0]   copy_fetched,
   output logic         scan_start,
   output logic         scan_turn,
   input  logic [7:0]   count_held,
@@ -313,6 +319,8 @@ module tsu_bin_ctrl (
   assign cnt_valid  = b_box;
   assign cnt_parity = b_parity;
   assign cnt_box    = b_data;
+  assign cnt_number = b_number;
+  assign cnt_close  = b_close;
 
   // box store writes, two boxes a word
   logic        store_odd;
@@ -436,6 +444,8 @@ module tsu_bin_ctrl (
 
   // touch maps, one bit a box-store word for each bank and parity; a bank filters the two boxes of a
   // word itself
+  localparam int STORES = BOX_COPIES ? 0 : 2;
+
   logic [127:0] touch_map [4][2];
   logic [3:0]   touch_now;
   logic [3:0]   fetch_parity;
@@ -465,22 +475,24 @@ module tsu_bin_ctrl (
   logic [31:0]  word2 [2];
   logic [31:0]  store_rdata [2];
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      touch_now[b] = box_touches(b_data[7:0], b);
-      active[b]    = ready[fetch_parity[b]] && !fetched[fetch_parity[b]][b];
-      asking[b]    = active[b] && room[b] && short[b];
-    end
-    for (int p = 0; p < 2; p++) begin
-      for (int w = 0; w < 128; w++) begin
-        chosen_hot[p][w] = chosen[p] == 7'(w);
+  if (!BOX_COPIES) begin : g_shared_select
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        touch_now[b] = box_touches(b_data[7:0], b);
+        active[b]    = ready[fetch_parity[b]] && !fetched[fetch_parity[b]][b];
+        asking[b]    = active[b] && room[b] && short[b];
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int w = 0; w < 128; w++) begin
+          chosen_hot[p][w] = chosen[p] == 7'(w);
+        end
       end
     end
   end
 
   // word choice; a word chosen in the previous cycle is masked for the banks that asked for it, whose
   // bits are cleared only at the end of this cycle
-  for (genvar p = 0; p < 2; p++) begin : g_choose
+  for (genvar p = 0; p < STORES; p++) begin : g_choose
     logic [127:0] wanted;
 
     always_comb begin
@@ -495,7 +507,7 @@ module tsu_bin_ctrl (
     assign {found[p], first[p]} = first_word(wanted);
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_map
+  for (genvar p = 0; p < STORES; p++) begin : g_map
     logic [127:0] map [4];
     logic         map_clk;
 
@@ -527,24 +539,28 @@ module tsu_bin_ctrl (
 
   // a bank takes the chosen word only where its own bit is still set; boxes that the banks take this
   // cycle follow from the word register
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int b = 0; b < 4; b++) begin
-        hit[p][b] = asked[p][b] && touch_map[b][p][chosen[p]];
+  if (!BOX_COPIES) begin : g_shared_hit
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 4; b++) begin
+          hit[p][b] = asked[p][b] && touch_map[b][p][chosen[p]];
+        end
       end
-    end
-    for (int b = 0; b < 4; b++) begin
-      arriving[b] = take2[b] ? 2'(box_touches(word2[select2[b]][7:0], b)) +
-                               2'(box_touches(word2[select2[b]][23:16], b)) : 2'd0;
+      for (int b = 0; b < 4; b++) begin
+        arriving[b] = take2[b] ? 2'(box_touches(word2[select2[b]][7:0], b)) +
+                                 2'(box_touches(word2[select2[b]][23:16], b)) : 2'd0;
+      end
     end
   end
 
   // the boxes arriving from the word register come last, so the room test is formed for 0, 1 and 2 of them
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      need[b] = 5'd4 + 5'd2 * 5'(asked[0][b] || asked[1][b]) + 5'd2 * 5'(take1[b]) + 5'(landing[b]);
-      for (int n = 0; n < 3; n++) begin
-        room_with[b][n] = queue_free[5 * b +: 5] >= need[b] + 5'(n);
+  if (!BOX_COPIES) begin : g_shared_room
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        need[b] = 5'd4 + 5'd2 * 5'(asked[0][b] || asked[1][b]) + 5'd2 * 5'(take1[b]) + 5'(landing[b]);
+        for (int n = 0; n < 3; n++) begin
+          room_with[b][n] = queue_free[5 * b +: 5] >= need[b] + 5'(n);
+        end
       end
     end
   end
@@ -561,73 +577,99 @@ module tsu_bin_ctrl (
 
   // room counts the boxes still on their way as if each ask not yet read brought two; a bank registers
   // the word before it queues the boxes, so the boxes of the word sent last cycle count too
-  always_ff @(posedge replay_clk) begin
-    for (int p = 0; p < 2; p++) begin
-      chosen[p] <= first[p];
-      index1[p] <= chosen[p];
-      index2[p] <= index1[p];
-    end
-    for (int b = 0; b < 4; b++) begin
-      select1[b] <= hit[1][b];
-    end
-    select2 <= select1;
-    if (rst_local) begin
-      fetch_parity <= '0;
-      room         <= '0;
-      short        <= '0;
-      take1        <= '0;
-      for (int b = 0; b < 4; b++) begin
-        landing[b] <= '0;
-      end
-      take2        <= '0;
-      read1        <= '0;
-      reading      <= '0;
+  if (!BOX_COPIES) begin : g_shared_replay
+    always_ff @(posedge replay_clk) begin
       for (int p = 0; p < 2; p++) begin
-        fetched[p]   <= '0;
-        map_empty[p] <= '1;
-        asked[p]     <= '0;
+        chosen[p] <= first[p];
+        index1[p] <= chosen[p];
+        index2[p] <= index1[p];
       end
-    end else begin
       for (int b = 0; b < 4; b++) begin
-        for (int p = 0; p < 2; p++) begin
-          map_empty[p][b] <= touch_map[b][p] == '0;
-        end
-        if (active[b] && map_empty[fetch_parity[b]][b]) begin
-          fetch_parity[b] <= !fetch_parity[b];
-        end
-        room[b]    <= room_with[b][arriving[b]];
-        landing[b] <= arriving[b];
-        take1[b] <= hit[0][b] || hit[1][b];
+        select1[b] <= hit[1][b];
       end
-      take2 <= take1;
-      short <= queue_short;
-      for (int p = 0; p < 2; p++) begin
+      select2 <= select1;
+      if (rst_local) begin
+        fetch_parity <= '0;
+        room         <= '0;
+        short        <= '0;
+        take1        <= '0;
         for (int b = 0; b < 4; b++) begin
-          if (parity_free[p]) begin
-            fetched[p][b] <= 1'b0;
-          end else if (active[b] && (fetch_parity[b] == 1'(p)) && map_empty[p][b]) begin
-            fetched[p][b] <= 1'b1;
-          end
-          asked[p][b] <= asking[b] && (fetch_parity[b] == 1'(p)) && found[p];
+          landing[b] <= '0;
         end
+        take2        <= '0;
+        read1        <= '0;
+        reading      <= '0;
+        for (int p = 0; p < 2; p++) begin
+          fetched[p]   <= '0;
+          map_empty[p] <= '1;
+          asked[p]     <= '0;
+        end
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          for (int p = 0; p < 2; p++) begin
+            map_empty[p][b] <= touch_map[b][p] == '0;
+          end
+          if (active[b] && map_empty[fetch_parity[b]][b]) begin
+            fetch_parity[b] <= !fetch_parity[b];
+          end
+          room[b]    <= room_with[b][arriving[b]];
+          landing[b] <= arriving[b];
+          take1[b] <= hit[0][b] || hit[1][b];
+        end
+        take2 <= take1;
+        short <= queue_short;
+        for (int p = 0; p < 2; p++) begin
+          for (int b = 0; b < 4; b++) begin
+            if (parity_free[p]) begin
+              fetched[p][b] <= 1'b0;
+            end else if (active[b] && (fetch_parity[b] == 1'(p)) && map_empty[p][b]) begin
+              fetched[p][b] <= 1'b1;
+            end
+            asked[p][b] <= asking[b] && (fetch_parity[b] == 1'(p)) && found[p];
+          end
+        end
+        reading <= found;
+        read1   <= reading;
       end
-      reading <= found;
-      read1   <= reading;
+    end
+  end else begin : g_no_replay
+    always_comb begin
+      take1   = '0;
+      take2   = '0;
+      reading = '0;
+      read1   = '0;
+      select2 = '0;
+      for (int p = 0; p < 2; p++) begin
+        fetched[p] = '0;
+        index2[p]  = '0;
+      end
     end
   end
 
   assign replay_take = take2;
 
   // parity free once every bank has its boxes and has moved its counts
+  logic [3:0] banks_fetched [2];
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      parity_free[p] = parity_busy[p] && scanned[p] && (fetched[p] == 4'hf) &&
+      for (int b = 0; b < 4; b++) begin
+        banks_fetched[p][b] = BOX_COPIES ? copy_fetched[2 * b + p] : fetched[p][b];
+      end
+    end
+  end
+
+  assign batch_ready = ready;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      parity_free[p] = parity_busy[p] && scanned[p] && (banks_fetched[p] == 4'hf) &&
                        !count_held[p] && !count_held[2 + p] && !count_held[4 + p] && !count_held[6 + p];
     end
   end
 
-  // box stores
-  for (genvar p = 0; p < 2; p++) begin : g_store
+  // box stores, which the banks' own copies replace
+  for (genvar p = 0; p < STORES; p++) begin : g_store
     logic        write_here;
     logic        word_clk;
     logic [31:0] word;
@@ -656,6 +698,11 @@ module tsu_bin_ctrl (
     end
 
     assign word2[p] = word;
+  end
+
+  if (BOX_COPIES) begin : g_no_store
+    assign word2[0] = '0;
+    assign word2[1] = '0;
   end
 
   assign replay_parity = select2;

@@ -21,6 +21,39 @@ package tsu_probe_pkg;
     return id;
   endfunction
 
+  function automatic bit names_box_copy(string path);
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_copy") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // box copies: every read should find all four boxes of its word written since that word's last read
+  int copies_registered = 0;
+  longint unsigned copy_reads = 0;
+  longint unsigned copy_early_reads = 0;
+  string copy_early_first = "";
+  longint copy_first_word_read = -1;
+
+  function automatic void register_box_copy();
+    copies_registered++;
+  endfunction
+
+  function automatic void note_copy_read(int address, bit complete, string where);
+    copy_reads++;
+    if (!complete) begin
+      if (copy_early_reads == 0) begin
+        copy_early_first = $sformatf("word %0d of %s at cycle %0d", address, where, clock_cycle);
+      end
+      copy_early_reads++;
+    end
+    if (address % 64 == 0 && copy_first_word_read < 0) begin
+      copy_first_word_read = longint'(clock_cycle);
+    end
+  endfunction
+
   function automatic void note_binlist_write(int id);
     if (id >= 0 && id < MEMORIES) begin
       write_count[id]++;

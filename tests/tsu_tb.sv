@@ -2,6 +2,8 @@
 
 module tsu_tb;
 
+  import tsu_config::BOX_COPIES;
+
   localparam int MAX_BEATS = 65536;
   localparam int MAX_RECORDS = 65536;
   localparam int MAX_BINS = 262144;
@@ -291,7 +293,8 @@ module tsu_tb;
   // first admitted box on, so only the block-idle windows judge it.
   localparam int BACK_GATES = 14;
   string back_places [BACK_GATES] = '{"u_bank.u_replay_gate.", "u_bank.u_queue_gate.",
-                                      "u_bank.u_work_gate.", "u_bank.u_scan_gate.", "u_bank.u_pipe_gate.",
+                                      BOX_COPIES ? "u_copy.u_read_gate." : "g_two_boxes.u_work_gate.",
+                                      "u_bank.u_scan_gate.", "u_bank.u_pipe_gate.",
                                       "u_list.u_write_gate.", "u_bank.u_ctl_gate.", "u_bank.u_rot_gate.", "u_bank.u_used_gate.",
                                       "u_bank.u_stream_gate.", "u_bank.u_window_gate.", "u_bank.u_look_gate.",
                                       "u_list.u_read_gate.", "u_bin_out."};
@@ -1616,12 +1619,32 @@ module tsu_tb;
   endtask
 
   task automatic run_deadlock();
+    int last_beat;
+    // the case opens with three survivors, one-pair boxes of bank 2 at survivors 0 and 2 (DB-1)
+    if (record_batches < 2 || batch_first_record[1] != 3 || batch_pairs[0][0] != 1 || batch_pairs[0][1] != 0 ||
+        batch_pairs[0][2] != 2 || batch_pairs[0][3] != 0) begin
+      fail_now("case deadlock does not open with two one-pair boxes of bank 2 around a box of bank 0");
+    end
+    last_beat = record_beat[2];
     startup_reset(1'b0);
     rec_mode = READY_RANDOM;
     rec_pct = 60;
     rec_run_max = 6;
     bin_mode = READY_CONSUMER;
     full_pass("deadlock");
+
+    // the banks' own copies must read word 0 only after the batch has closed on survivor 2's tlast
+    if (BOX_COPIES) begin
+      if (tsu_probe_pkg::copy_first_word_read < 0) begin
+        fail("DB-1: no bank read word 0 of its box copy");
+      end else if (tsu_probe_pkg::copy_first_word_read <= longint'(accept_cycle[last_beat])) begin
+        fail($sformatf("DB-1: word 0 of a box copy read at cycle %0d, before survivor 2 was accepted at cycle %0d",
+                       tsu_probe_pkg::copy_first_word_read, accept_cycle[last_beat]));
+      end else begin
+        $display("NOTE DB-1: survivor 0 accepted at cycle %0d, survivor 2 with tlast at cycle %0d, word 0 first read at cycle %0d",
+                 accept_cycle[record_beat[0]], accept_cycle[last_beat], tsu_probe_pkg::copy_first_word_read);
+      end
+    end
   endtask
 
   task automatic run_random();
@@ -1955,6 +1978,21 @@ module tsu_tb;
              core_resets, valid_at_reset, ready_edges_min, ready_edges_max);
   endtask
 
+  // every bank holds a copy of the boxes in the derivative, and none reads a word with a box still to come
+  function automatic void check_box_copies();
+    if (tsu_probe_pkg::copies_registered != (BOX_COPIES ? 4 : 0)) begin
+      fail($sformatf("%0d box copies registered with tsu_probe_pkg, expected %0d", tsu_probe_pkg::copies_registered,
+                     BOX_COPIES ? 4 : 0));
+    end
+    if (tsu_probe_pkg::copy_early_reads > 0) begin
+      fail($sformatf("%0d of %0d box-copy reads found a word whose four boxes were not all written since its last read, the first %s",
+                     tsu_probe_pkg::copy_early_reads, tsu_probe_pkg::copy_reads, tsu_probe_pkg::copy_early_first));
+    end
+    if (BOX_COPIES) begin
+      $display("NOTE %0d box-copy reads", tsu_probe_pkg::copy_reads);
+    end
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1962,7 +2000,8 @@ module tsu_tb;
     void'($urandom(seed));
     clk_drive_ns = period_ns * 0.25;
     hclk_phase_ns = real'($urandom_range(2499)) / 1000.0;
-    $display("NOTE test %s, seed %0d, clk period %0.4f ns, hclk phase %0.3f ns", test_name, seed, period_ns, hclk_phase_ns);
+    $display("NOTE test %s, seed %0d, clk period %0.4f ns, hclk phase %0.3f ns, %s", test_name, seed, period_ns, hclk_phase_ns,
+             BOX_COPIES ? "a copy of the boxes in every bank" : "shared box stores");
     fork
       run_clk();
       run_hclk();
@@ -1972,7 +2011,10 @@ module tsu_tb;
       run_service_engine();
     join_none
 
-    if (test_name != "ahb") begin
+    // the derivative's replay has adverse orders of its own
+    if (test_name == "adverse" && BOX_COPIES) begin
+      load_case("adverse_b");
+    end else if (test_name != "ahb") begin
       load_case(test_name);
     end
     case (test_name)
@@ -1992,6 +2034,7 @@ module tsu_tb;
     endcase
 
     clk_cycles(100);
+    check_box_copies();
     $display("NOTE test %s done at clk cycle %0d", test_name, now_cycle());
     if (errors > 0) begin
       finish_fail();
