@@ -9,12 +9,35 @@ include flow/cells.mk
 TOP = tsu
 NUM_LANES ?= 2
 TOP_PARAMETERS = $(if $(NUM_LANES),NUM_LANES=$(NUM_LANES))
-BUILD = build
 SEED ?= 1
 TEST ?= workload
 
-# sources, as design.json lists them
-design = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+# configuration: the block (tsu) or Stolzite-TSU-B (tsu_b), each built in a folder of its own
+CONFIG ?= tsu
+ifeq ($(CONFIG),tsu)
+BUILD = build
+DESIGN_FILE = design.json
+OUTLINE_FILE = flow/outline.mk
+PICTURE = doc/layout.png
+PIN_ORDER_DOC = doc/pin_order.rst
+else ifeq ($(CONFIG),tsu_b)
+BUILD = build/tsu_b
+DESIGN_FILE = design_b.json
+# the derivative keeps the frozen outline and the documents, so its sizing and pictures stay in its build
+OUTLINE_FILE = $(BUILD)/outline.mk
+PICTURE = doc/layout_b.png
+PIN_ORDER_DOC = $(BUILD)/pin_order.rst
+else
+$(error CONFIG is tsu or tsu_b, not $(CONFIG))
+endif
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+
+# the flow's settings and the floorplan check read these
+export TSU_BUILD = $(abspath $(BUILD))
+export TSU_CONFIG = $(CONFIG)
+
+# sources, as the design file lists them
+design = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_FILE)")); print(" ".join($(1)))')
 RTL_FILES := $(call design,d["files"])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
@@ -59,7 +82,7 @@ bench: $(BENCH_DIR)/files.f
 bench-one: $(BENCH_DIR)/files.f
 	$(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(SEED),+test=$(TEST))
 
-$(BENCH_DIR)/files.f: design.json
+$(BENCH_DIR)/files.f: $(DESIGN_FILE)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
 
@@ -88,10 +111,10 @@ synth-units:
 	    > $(UNITS_DIR)/lanes$$lanes/synth.log 2>&1; \
 	done
 
-# outline from the synthesized cells after the scan swap; rewrites flow/outline.mk
+# outline from the synthesized cells after the scan swap; for the block this rewrites flow/outline.mk
 .PHONY: outline
 outline: $(SYNTH_NETLIST)
-	LEFS='$(KIT_LEFS)' NETLIST=$(SYNTH_NETLIST) OUTLINE=flow/outline.mk \
+	LEFS='$(KIT_LEFS)' NETLIST=$(SYNTH_NETLIST) OUTLINE=$(OUTLINE_FILE) \
 	  $(PNR_RUN) flow/scripts/outline.tcl 2>&1 | tee $(SYNTH_DIR)/outline.log
 
 # layout on OpenROAD-flow-scripts; each stage reruns only when its inputs change
@@ -264,7 +287,7 @@ $(PINS_FILE): $(STAMPS)/final.done flow/scripts/pins.tcl
 
 # the pin order document from the final layout
 pin-order: $(PINS_FILE)
-	python3 scripts/pin_order.py --pins $(PINS_FILE) --out doc/pin_order.rst
+	python3 scripts/pin_order.py --pins $(PINS_FILE) --out $(PIN_ORDER_DOC)
 
 # the order check on a copy of the pins with the last vertex pin and the first record pin swapped, and
 # one south pin moved to M4
@@ -283,10 +306,14 @@ pin-order-fails: $(PINS_FILE)
 	test ! -e $(BUILD)/pin_order_wrong/pin_order.rst
 
 # the hand-off package: the views and reports of the last make views, the documents that the chip team
-# works from, the open items, and checksums with the version and commit
-RELEASE = 1.1
+# works from, the open items, and checksums with the version and commit. Release 1.2 carries the derivative's
+# views beside the package of release 1.1, which it checks against the checksum that release recorded.
+RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.2,1.1)
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
+HANDOFF_CONTENT = $(HANDOFF_DIR)$(if $(filter tsu_b,$(CONFIG)),/tsu_b)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending
+BASE_PACKAGE ?= build/handoff/tsu-1.1.tar.gz
+BASE_PACKAGE_SHA256 = e126e4d3981b38e409d2b212f9a0e9c42a725986ddb40bbc1764cc2d5741268c
 .PHONY: handoff
 handoff:
 	@[ $(VIEWS_DIR)/tsu.gds -nt $(STAMPS)/final.done ] && [ -s $(REPORTS_DIR)/timing.txt ] && [ -s $(REPORTS_DIR)/ir.txt ] \
@@ -294,12 +321,20 @@ handoff:
 	@grep -q "from the workload's instance power" $(REPORTS_DIR)/ir.txt \
 	  || { echo "handoff: the IR report does not rest on the workload's power; run make signoff"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).tar.gz
-	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/doc
-	cp $(VIEWS_DIR)/* $(HANDOFF_DIR)/views/
-	cp $(REPORTS_DIR)/* $(HANDOFF_DIR)/reports/
-	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
+	mkdir -p $(HANDOFF_CONTENT)/views $(HANDOFF_CONTENT)/reports $(HANDOFF_CONTENT)/doc
+	cp $(VIEWS_DIR)/* $(HANDOFF_CONTENT)/views/
+	cp $(REPORTS_DIR)/* $(HANDOFF_CONTENT)/reports/
+	cp $(HANDOFF_DOCS) $(HANDOFF_CONTENT)/doc/
+	if [ $(CONFIG) = tsu_b ]; then \
+	  echo '$(BASE_PACKAGE_SHA256)  $(BASE_PACKAGE)' | sha256sum -c || { echo "handoff: $(BASE_PACKAGE) is not the package of release 1.1"; exit 1; }; \
+	  cp $(BASE_PACKAGE) $(HANDOFF_DIR)/tsu-1.1.tar.gz; \
+	fi
 	commit=$$(git rev-parse HEAD); git diff --quiet HEAD || commit="$$commit, with uncommitted changes"; \
-	  echo "Stolzite-TSU $(RELEASE), commit $$commit" > $(HANDOFF_DIR)/RELEASE
+	  if [ $(CONFIG) = tsu_b ]; then \
+	    echo "Stolzite-TSU $(RELEASE), commit $$commit: Stolzite-TSU-B in tsu_b, and the package of Stolzite-TSU 1.1 unchanged"; \
+	  else \
+	    echo "Stolzite-TSU $(RELEASE), commit $$commit"; \
+	  fi > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	tar -C $(dir $(HANDOFF_DIR)) -czf $(HANDOFF_DIR).tar.gz $(notdir $(HANDOFF_DIR))
 	cat $(HANDOFF_DIR)/RELEASE $(HANDOFF_DIR)/SHA256SUMS
@@ -307,8 +342,8 @@ handoff:
 
 # pictures
 .PHONY: picture
-picture: doc/layout.png
-doc/layout.png: $(STAMPS)/final.done flow/scripts/picture.tcl
+picture: $(PICTURE)
+$(PICTURE): $(STAMPS)/final.done flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(KIT_LEFS)' DEF=$(FLOW_DIR)/export/final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
@@ -499,7 +534,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	signoff run signoff/tsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	$(MAKE) --no-print-directory -j 1 -k ir-report clock-report clock-report-routed loop-timing-routed scan-shift reset-x \
 	  routed-gate check-floorplan || status=1; \
@@ -513,14 +548,14 @@ release: signoff
 # sign-off
 .PHONY: signoff-ci signoff-goals signoff-early ci
 signoff-ci:
-	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # the goals need the outline's figures, which the placement check reads from the final layout
 signoff-goals: $(STAMPS)/final.done
-	signoff run signoff/tsu.toml --only bench,placement,goals --out $(BUILD)/signoff-goals
+	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff-goals
 
 signoff-early: $(STAMPS)/place.done
-	signoff run signoff/tsu.toml --early $(FLOW_DIR)/export/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/export/placed.def
 
 # the sign-off command's bench and mutant checks run beside the layout and its checks, each in turn
 FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
@@ -529,8 +564,36 @@ FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan 
   equivalence
 .PHONY: flow-checks
 ci: tools-check
-	$(MAKE) --no-print-directory -j 2 signoff-ci flow-checks
+	$(MAKE) --no-print-directory -j 3 signoff-ci flow-checks derivative-ci
 	$(MAKE) --no-print-directory signoff-goals
+
+# the derivative's lint, bench, mutants and coverage beside its flow through placement, with the cycle model's
+# self-test, which compares the model with the bench runs of both designs
+DERIVATIVE_CHECKS = signoff-ci place placed-gate check-floorplan signoff-early
+.PHONY: derivative-ci
+derivative-ci: model
+	$(MAKE) --no-print-directory CONFIG=tsu_b -j 2 $(DERIVATIVE_CHECKS)
 
 flow-checks:
 	$(MAKE) --no-print-directory -j 1 $(FLOW_CHECKS)
+
+# the base design's present rtl against the synthesized netlist of release 1.1, rebuilt from that commit; the
+# netlist must hash as the release run's did, so that the proof covers the netlist that release 1.1 laid out
+RELEASED_COMMIT = 12cf7df
+RELEASED_SYNTH_SHA256 = 3faa621636e763cf9a4eef9c527a07b8c08eba633407ef5ed7bc55804a72457a
+RELEASED_DIR = $(BUILD)/released
+.PHONY: base-equivalence
+base-equivalence:
+	@[ $(CONFIG) = tsu ] || { echo "base-equivalence: the base design only (CONFIG=tsu)"; exit 1; }
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/source $(RELEASED_DIR)/check/in
+	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)/source
+	$(MAKE) --no-print-directory -C $(RELEASED_DIR)/source BUILD=build synth > $(RELEASED_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(RELEASED_DIR)/synth.log; exit 1; }
+	echo '$(RELEASED_SYNTH_SHA256)  $(RELEASED_DIR)/source/build/synth/tsu.v' | sha256sum -c
+	$(call equivalence_reference,$(TOP),$(RELEASED_DIR)/check/in/ref.v,$(RTL_FILES),$(TOP_PARAMETERS))
+	sed -e '1,40s/, scan_out);/);/' -e 's/^  output \[16:0\] scan_out;/  wire [16:0] scan_out;/' \
+	  $(RELEASED_DIR)/source/build/synth/tsu.v > $(RELEASED_DIR)/check/in/net.v
+	! grep -q '^ *output .*scan_out' $(RELEASED_DIR)/check/in/net.v
+	cp -r $(RELEASED_DIR)/source/build/synth/stages $(RELEASED_DIR)/check/in/stages
+	$(call equivalence_job,$(RELEASED_DIR)/check/job.yaml,$(TOP),in/ref.v,in/net.v,in/stages)
+	$(call equivalence,$$(realpath $(RELEASED_DIR)/check),job.yaml)

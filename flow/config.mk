@@ -5,9 +5,11 @@ export PLATFORM = asap7
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/cells.mk
+# the configuration's build folder, which the Makefile exports
+TSU_BUILD ?= $(PROJECT_DIR)/build
 
 # synthesis
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/tsu.v
+export SYNTH_NETLIST_FILES = $(TSU_BUILD)/synth/tsu.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/tsu_func.sdc
 # the flow unsets SDC_FILE after synthesis, and the hooks read the constraints again
 export TSU_SDC_FILE = $(SDC_FILE)
@@ -21,7 +23,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the timer keeps one library of a name, so the fast corner reads renamed copies of the memories' views,
 # made by the Makefile; with the same names it had no memory timing and repaired no hold into them
-MACRO_LIB_DIR = $(PROJECT_DIR)/build/libs
+MACRO_LIB_DIR = $(TSU_BUILD)/libs
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach memory,$(MEMORIES),$(MACRO_LIB_DIR)/$(memory)_fast.lib)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layers.tcl
 export GDS_ALLOW_EMPTY = fake.*
@@ -50,6 +52,7 @@ export FIFO_CHANNEL_UM = 20.0
 export BANK_CHANNEL_UM = 30.0
 export STORE_CHANNEL_UM = 16.0
 export STORE_LIFT_UM = 18.0
+export COPY_CHANNEL_UM = 16.0
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl

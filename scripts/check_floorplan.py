@@ -11,7 +11,11 @@ ASPECT = 1.5
 VERTICAL_LAYERS = {"M1", "M3", "M5", "M7", "M9"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_ONLY_LAYERS = {"M8", "M9"}
-MEMORIES = {"fakeram7_64x256": 4, "fakeram7_256x32": 2, "fakeregfile_128x64": 8}
+# memories of each configuration: Stolzite-TSU-B has a copy of the boxes in every bank for the two box stores
+CONFIG_MEMORIES = {
+    "tsu": {"fakeram7_64x256": 4, "fakeram7_256x32": 2, "fakeregfile_128x64": 8},
+    "tsu_b": {"fakeram7_64x256": 4, "fakeram7_256x32": 0, "fakeregfile_128x64": 12},
+}
 ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
@@ -213,6 +217,10 @@ def main():
             failures.append(message)
         return condition
 
+    config = os.environ.get("TSU_CONFIG")
+    if config not in CONFIG_MEMORIES:
+        raise SystemExit(f"check_floorplan: TSU_CONFIG is {config}, not one of {', '.join(CONFIG_MEMORIES)}")
+    memories = CONFIG_MEMORIES[config]
     flow = settings(os.environ.get("FLOW_CONFIG", "flow/config.mk"))
     sizes, directions = read_library(os.environ["FLOW_HOME"])
     floorplan = Layout(os.environ["FLOORPLAN_DEF"])
@@ -236,7 +244,7 @@ def main():
             failures.append(f"utilization: no LEF size for {master}")
             continue
         area = sizes[master][0] * sizes[master][1]
-        if master in MEMORIES:
+        if master in memories:
             macros += area
         elif not NOT_LOGIC.match(master):
             cells += area
@@ -247,7 +255,7 @@ def main():
     # memories: count, orientation, inside the core, apart by their halos, facing in pairs
     boxes = []
     for name, master, place, orientation in placed.components:
-        if master not in MEMORIES:
+        if master not in memories:
             continue
         if not expect(place is not None, f"macros: {name} is not placed"):
             continue
@@ -256,7 +264,7 @@ def main():
         expect(orientation in ALLOWED_ORIENTATIONS, f"macros: {name} is in {orientation}, not R0 or MY")
         expect(place[0] >= core[0] - 1e-3 and place[1] >= core[1] - 1e-3 and place[0] + w <= core[2] + 1e-3
                and place[1] + h <= core[3] + 1e-3, f"macros: {name} leaves the core")
-    for master, count in MEMORIES.items():
+    for master, count in memories.items():
         found = sum(1 for box in boxes if box[1] == master)
         expect(found == count, f"macros: {found} of {master}, {count} expected")
     for first in range(len(boxes)):
@@ -278,7 +286,7 @@ def main():
     # keep-outs: no logic cell within a halo of a memory
     intruders = []
     for name, master, place, orientation in placed.components:
-        if master in MEMORIES or NOT_LOGIC.match(master) or place is None or master not in sizes:
+        if master in memories or NOT_LOGIC.match(master) or place is None or master not in sizes:
             continue
         w, h = sizes[master]
         for box in boxes:
@@ -313,7 +321,7 @@ def main():
 
     # threshold voltages: SLVT cells among the logic cells
     logic = [master for name, master, place, orientation in placed.components
-             if master not in MEMORIES and not NOT_LOGIC.match(master)]
+             if master not in memories and not NOT_LOGIC.match(master)]
     slvt = [master for master in logic if master.endswith("_SL")]
     slvt_share = len(slvt) / len(logic) if logic else 1.0
     expect(logic and slvt_share <= SLVT_SHARE, f"slvt: {slvt_share:.1%} of {len(logic)} cells, at most {SLVT_SHARE:.0%}")

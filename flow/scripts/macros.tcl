@@ -8,21 +8,24 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set halo $::env(MACRO_HALO_UM)
 
-# instances of one memory, keyed by the generate indexes in their names, outermost first
-proc memories {master_name count} {
+# instances of one memory whose names match a pattern, keyed by the generate indexes in their names,
+# outermost first; counts lists the numbers that a configuration may have
+proc memories {master_name pattern counts} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || ![string match $pattern [$inst getName]]} {
       continue
     }
     set indexes [lmap {match index} [regexp -all -inline {\[([0-9]+)\\?\]} [$inst getName]] {set index}]
     dict set found $indexes $inst
   }
-  if {[dict size $found] != $count} {
-    error "macros: [dict size $found] instances of $master_name, $count expected"
+  if {[dict size $found] ni $counts} {
+    error "macros: [dict size $found] instances of $master_name named $pattern, [join $counts { or }] expected"
   }
+  incr ::grouped [dict size $found]
   return $found
 }
+set grouped 0
 
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -83,7 +86,7 @@ proc height_of {master_name} {
 set band [north_band]
 set fifo_width [dict get $band fifo_width]
 set fifo_y [expr {$core_uy - [height_of fakeram7_64x256]}]
-dict for {indexes inst} [memories fakeram7_64x256 4] {
+dict for {indexes inst} [memories fakeram7_64x256 * 4] {
   lassign $indexes bank half
   set pair_lx [expr {[lindex [dict get $band record] 0] + $half * ([dict get $band pair_width] + 2 * $halo)}]
   if {$bank == 0} {
@@ -93,6 +96,13 @@ dict for {indexes inst} [memories fakeram7_64x256 4] {
   }
 }
 
+# the box stores of the block, or a copy of the boxes in every bank (Stolzite-TSU-B), told apart by name
+set stores [memories fakeram7_256x32 u_bin_ctrl.*.u_store.u_macro {0 2}]
+set copies [memories fakeregfile_128x64 *.u_bank.*.u_copy.u_store.u_macro {0 4}]
+if {([dict size $stores] == 0) == ([dict size $copies] == 0)} {
+  error "macros: [dict size $stores] box stores and [dict size $copies] bank copies"
+}
+
 # binning banks: a cluster a bank in the south-east, banks 0 and 1 on the south edge and 2 and 3 above,
 # with the parity 0 list memory west of the bank's logic and the parity 1 memory east of it
 set list_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
@@ -100,9 +110,26 @@ set list_height [height_of fakeregfile_128x64]
 set cluster_width [expr {2 * $list_width + $::env(BANK_CHANNEL_UM)}]
 set cluster_pitch [expr {ceil(($list_height + 2 * $halo) / $row_height) * $row_height}]
 set banks_lx [expr {$core_ux - 2 * $cluster_width - 2 * $halo}]
-dict for {indexes inst} [memories fakeregfile_128x64 8] {
+# a bank's copy stands west of its cluster, pins east, with a channel of its own for the copy's logic and
+# the replay queue between it and the back of the parity 0 list memory; the span is rounded up to a whole
+# period of the site and M5 track grids, so that every memory of the banks finds its pin track as in the
+# block (the shifts of a few sites reach a track only from some offsets)
+set copy_span 0.0
+if {[dict size $copies]} {
+  set site_dbu [$site getWidth]
+  set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set pitch_dbu [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+  lassign [list $site_dbu $pitch_dbu] a b
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  set period [expr {$site_dbu * $pitch_dbu / $a / double($dbu)}]
+  set copy_span [expr {ceil(($list_width + $::env(COPY_CHANNEL_UM)) / $period) * $period}]
+  set banks_lx [expr {$banks_lx - 2 * $copy_span}]
+}
+dict for {indexes inst} [memories fakeregfile_128x64 *.u_bank.*.u_list.u_macro 8] {
   lassign $indexes bank parity
-  set cluster_lx [expr {$banks_lx + ($bank % 2) * ($cluster_width + 2 * $halo)}]
+  set cluster_lx [expr {$banks_lx + ($bank % 2) * ($copy_span + $cluster_width + 2 * $halo) + $copy_span}]
   set cluster_ly [expr {$core_ly + ($bank / 2) * $cluster_pitch}]
   if {$parity == 0} {
     place_memory $inst $cluster_lx $cluster_ly MY
@@ -115,11 +142,23 @@ dict for {indexes inst} [memories fakeregfile_128x64 8] {
 set store_width [expr {[[[ord::get_db] findMaster fakeram7_256x32] getWidth] / double($dbu)}]
 set stores_lx [expr {$banks_lx - 2 * $halo - 2 * $store_width - $::env(STORE_CHANNEL_UM)}]
 set stores_ly [expr {$core_ly + $::env(STORE_LIFT_UM)}]
-dict for {indexes inst} [memories fakeram7_256x32 2] {
+dict for {indexes inst} $stores {
   lassign $indexes parity
   if {$parity == 0} {
     place_memory $inst $stores_lx $stores_ly MY
   } else {
     place_memory $inst [expr {$stores_lx + $store_width + $::env(STORE_CHANNEL_UM)}] $stores_ly R0
   }
+}
+
+# bank copies: in the bank's row, between the batch controller and the bank
+dict for {indexes inst} $copies {
+  set bank [lindex $indexes 0]
+  set copy_lx [expr {$banks_lx + ($bank % 2) * ($copy_span + $cluster_width + 2 * $halo)}]
+  place_memory $inst $copy_lx [expr {$core_ly + ($bank / 2) * $cluster_pitch}] MY
+}
+
+set macros [llength [lsearch -all -inline -not [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 0]]
+if {$macros != $grouped} {
+  error "macros: [expr {$macros - $grouped}] of $macros memories belong to no group"
 }
