@@ -12,8 +12,13 @@ After the cycle model of replay, the specification's treatment of the batch
 figure was read by one reader with only the requirements and the
 specification, which gave AR-5 to AR-9. After run R4 the batch figure's
 definition, the replay schemes and the reasons for the gates that the bench
-does not judge were read the same way, which gave AR-10 to AR-15. Every fix
-below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
+does not judge were read the same way, which gave AR-10 to AR-15. The plan
+for the derivative Stolzite-TSU-B was reviewed by one reader, which gave DB-1
+to DB-4, and the specification's section on its box copies was then read by
+one reader with only the requirements and the specification, who tried to
+break its replay, bound and write side with concrete orders and cycles,
+which gave DB-5 to DB-12. Every fix below is part of the specification, and
+AR-1, AR-5 and AR-10 are still open for the block.
 
 .. table:: Review findings
 
@@ -145,6 +150,75 @@ below is part of the specification, and AR-1, AR-5 and AR-10 are still open.
                     1,024 pairs in bank 0 measures 1,502        spread batches is stated with its reason.   bandwidth
                     cycles under any scheme, and the
                     restriction was not stated.
+   DB-1   high      A shared four-box store read a word while   A bank reads its copy only after its batch  bench run deadlock, which opens
+                    it was still filling: from idle, survivor   has closed, when every lane of every word   from idle with survivors 0 and 2
+                    0 (one pair, bank 2) set bank 2's bit for   is written or padded; an assertion holds    in bank 2 and rejects between
+                    word 0, bank 2 read word 0 while survivor   that no read addresses a batch that has     them; the bench's count of
+                    2 (bank 2) was still to be written to lane  not closed.                                 box-copy reads of half-written
+                    2, took the stale lane of the batch two                                                 words; the assertion, seen to fire
+                    before and passed the word, so survivor 2                                               when the read waits for no close
+                    was never replayed.
+   DB-2   medium    Four boxes a read feed four banks only      Plan A (one shared four-box store) has no   run record R5: both families,
+                    while their pointers share a word. The      bound, so the derivative takes a copy of    alone and in six-batch sequences,
+                    review reckoned that under lowest word      the boxes in every bank, which each bank    on every scheme; the derivative's
+                    first with the 24-pair threshold, bank 3    reads alone (plan B).                       bench run adverse holds both
+                    with its pairs mostly in the last words
+                    idled from cycle 50 to 121, and that under
+                    fewest pairs first three full-screen boxes
+                    then one-pair boxes gave about 623 cycles;
+                    run R5 measured 555 and 542 for these
+                    families on the cycle model.
+   DB-3   medium    The uneven and adverse runs held orders     The derivative's search was run on its own  the derivative's bench run adverse
+                    found against the block's two-box port, so  scheme, and its adverse run holds that      (564 cycles)
+                    the derivative's goals could pass without   search's worst orders, DB-2's families,
+                    its own worst orders being run.             AR-5 and AR-1.
+   DB-4   medium    Both memory plans drop the requirements'    The derivative is a build-time memory       README; integration notes, section
+                    two 256x32 box stores, and the              option of the one design; the block built   on the derivative
+                    requirements ask for one design.            without it stays the requirements' design
+                                                                with AR-1 open, and the README and
+                                                                integration notes say which configuration
+                                                                is signed off.
+   DB-5   high      The derivative has 16 memories and no       The departure is stated as a memory option  specification, sections RTL freeze
+                    256x32 box store where the requirements     that the chip team must accept, the RTL     and Box copies; the sign-off
+                    name 14 and two box stores, and the RTL     freeze section records the change and its   command's coverage on each
+                    freeze section recorded no change for it;   reason, and coverage is measured on each    configuration (99.92% and 99.80%
+                    its coverage could not come from the        configuration.                              both)
+                    block's build, which never elaborates its
+                    code.
+   DB-6   medium    The specification said when touch bits are  A read clears its word's bit, a bank turns  specification, section Box copies;
+                    set but not when they clear; a bit left     to the other parity only with no bit left,  the assertion in every bench run
+                    from batch A of parity 0 would make a bank  and an assertion holds that a parity's map  of the derivative
+                    read a stale word in batch C two later and  is empty when the first box of the batch
+                    write pairs for tiles with no count.        two later is written.
+   DB-7   medium    A close before a survivor (rule 1) seemed   The close before a survivor takes a cycle   specification, section Box copies;
+                    to need the padding of the closing batch's  of its own at the counting stage, since     bench runs backpressure, limits,
+                    last word in the same cycle as the next     the next batch's first box is admitted      config, resets, deadlock and
+                    batch's first box, two writes on one port.  only after the close, and the padding is    random, each of which fails with
+                                                                written in that cycle; the mask is four     the padding removed
+                                                                16-bit lanes.
+   DB-8   medium    The order in which a box write, its touch   The write and the touch bit take effect     specification, section Box copies;
+                    bit and the close reach a bank was not      one cycle after the counting stage, and     the bench's count of box-copy
+                    stated; a close that overtook the write     the close reaches the read side three       reads of half-written words
+                    would let a bank read an old lane.          cycles after it, so the batch's words are
+                                                                whole two cycles before the first choice.
+   DB-9   medium    The frozen outline at 62% does not hold     The outline stays frozen and the            floorplan check on the
+                    the derivative's 9,595 um2 of memories and  derivative starts at 63.5%, within the      derivative's placed design (CI)
+                    the block's cells, and the copies had no    floorplan check's three points; the
+                    place in the floorplan.                     copies' placement is stated.
+   DB-10  low       A bank that waited for its last reads to    A bank turns to the other parity in the     the derivative's bench run
+                    land before turning to the next batch       cycle after its last touch bit of a batch   adverse, which holds that order
+                    could leave one idle cycle between batches  is read, so the next batch's reads follow   ahead of three all-bank batches
+                    (one-tile boxes last, then all-bank         without a gap.
+                    batches), which the bound's argument did
+                    not cover.
+   DB-11  low       The bound's terms added up to 543, the      The terms, the 19 cycles from close to      specification, section Box copies;
+                    scan's 19 cycles disagreed with the scan's  first pair, one definition of L, the queue  the cycle model's self-test on the
+                    16, L had two meanings, and the counting    of 10 entries with the stall at six, and a  derivative's bench runs
+                    queue's depth and stall level were not      table of bench cycles are given.
+                    given.
+   DB-12  low       The starving families and AR-5's order      Each is given as a rule in the              specification, section Box copies
+                    that the derivative's adverse run must      specification.
+                    hold were cited but not defined.
    =====  ========  ==========================================  ==========================================  ==================================
 
 Checked and found sound in the first reading: the macro area of 9,174 um2 and

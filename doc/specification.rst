@@ -35,6 +35,12 @@ and the requirements ask for clock gating throughout. Each of them now closes
 when its logic is idle, with no change at the ports or in any cycle count,
 and the bench judges 254 of the 257 gates.
 
+The derivative Stolzite-TSU-B (section Box copies) added the box copies
+behind a parameter after release 1.1, for AR-1. The block built without the
+parameter is proved equal to the synthesized netlist of release 1.1
+(``make base-equivalence``), and the bench's coverage is measured on each
+configuration.
+
 Units and data flow
 ===================
 
@@ -494,12 +500,23 @@ the chip team as a memory option of the one design, and the block built
 without the parameter stays the requirements' design, with AR-1 open.
 
 Counting writes every box into every bank's copy, one box a cycle under a
-16-bit lane mask: survivor n of a batch of parity p lies in lane n mod 4 of
-word 64p + n/4, in bits 16(n mod 4) + 15 to 16(n mod 4). The lanes after a
-batch's last survivor in its last word are written with ``0x000F``, which
-touches no bank, in the cycle of the last box or of the close, so that no
-lane holds a box of the batch two before. Each bank keeps a touch map of one
-bit a word and parity, set when a box of the word touches the bank.
+mask of four 16-bit lanes: survivor n of a batch of parity p lies in lane
+n mod 4 of word 64p + n/4, in bits 16(n mod 4) + 15 to 16(n mod 4). The lanes
+after a batch's last survivor in its last word are written with ``0x000F``,
+which touches no bank, so that no lane holds a box of the batch two before.
+Where the close comes with the last box, the same write pads the lanes above
+it. Otherwise the close takes a cycle of its own at the counting stage, with
+no box (a close before a survivor under rule 1 of section Numbering and
+closing is one such, since the next batch's first box is admitted only once
+the open batch has closed), and the copies write the padding in that cycle.
+Each bank keeps a touch map of one bit a word and parity, set when a box of
+the word touches the bank and cleared when the bank reads the word.
+
+A box reaches the copies one cycle after the counting stage takes it, where
+the write and the touch bit take effect at the end of that cycle. The close
+reaches a bank's read side three cycles after the counting stage takes it,
+so the last box and the padding of a batch are in the copy two cycles before
+the bank can choose its first word of the batch.
 
 A bank reads its copy only after its batch has closed, so every word that it
 reads is whole (DB-1), and an assertion in ``tsu_box_copy`` holds that no
@@ -507,10 +524,15 @@ read addresses a batch that has not closed. From the cycle after the close
 reaches the bank, it reads the lowest word whose touch bit is set, one word
 a cycle, while its queue has room for four boxes of that word and of every
 word still on its way (free entries at least 4(1 + f), with f the reads in
-flight, at most three). The word reaches the queue L = 4 cycles after the
-read is chosen (address register, memory, word register, queue), and the
-queue holds 20 boxes. Once a bank has read every word of a batch and its
-reads have landed, it moves to the other parity.
+flight, at most three). A read chosen in cycle t addresses the memory in
+t + 1, its word is registered in t + 2 and its boxes enter the queue at the
+end of t + 3, so the first pair of its boxes can be written to the scatter
+loop in cycle t + L with L = 4. The queue holds 20 boxes. Once no touch bit
+of a batch is left, the bank turns to the other parity in the next cycle,
+while the batch's last reads are still on their way, so that the next
+batch's words follow without a gap (DB-10). The touch map of a parity is
+then empty, and a second assertion holds that it is empty when the first box
+of the batch two later is written.
 
 The batch figure of the derivative is bounded for every evenly spread
 order. A bank reads only words with a box that touches it, so each read
@@ -518,19 +540,44 @@ brings at least one box, and each box at least one pair. A read is held back
 only while the queue and the reads in flight hold at least eight boxes,
 which cover the L + 1 cycles until a new read lands, and the bank writes one
 pair a cycle at most. With 4(L + 1) = 20 entries a bank therefore writes its
-pairs of a batch in consecutive cycles, from its first pair to its last, and
-every evenly spread batch has the timing of a batch whose boxes touch all
-four banks. The first beat is counted 11 cycles after its acceptance and the
-other 255 survivors one a cycle, the scan takes 19 cycles, the 256 pairs of
-a bank 256 cycles and the write two more, which gives 542 cycles for a batch
-alone. In a sequence, a batch's first box waits for the parity of the batch
-two before, which frees a cycle after that batch's last pair, and for three
-cycles of admission, and the figures settle at 543 and 564 in turn. The
-bound is therefore 542 cycles alone and 564 in a sequence, with the same
+pairs in consecutive cycles from its first pair to its last, and across the
+turn to the next batch as well, since the next batch's reads follow the last
+read of this one. Every evenly spread batch therefore has the timing of a
+batch whose boxes touch all four banks.
+
+That timing follows from the front end. The counting queue holds 10 entries
+and raises the controller's stall at six. A batch's first beat reaches the
+counting stage 11 cycles after its acceptance and its other 255 survivors
+follow one a cycle, the first pair is written to the scatter loop 19 cycles
+after the close (the scan's 16 cycles and three of command and table moves),
+the 256 pairs of a bank take the cycles from the first to 255 cycles later,
+and the last bin-list write comes two cycles after the last pair, so a batch
+alone measures 11 + 255 + 19 + 255 + 2 = 542 cycles. In a sequence a batch's
+first box waits for the parity of the batch two before, which frees a cycle
+after that batch's last pair, and for three cycles of admission, and the
+figures settle at 543 and 564 in turn. The bench run ``uneven`` of the
+derivative (an all-bank batch, then AR-1's order three times) measures:
+
+.. table:: Derivative, bench run ``uneven``
+
+   =====  ==========  ===========  ==========  ======
+   Batch  First beat  First write  Last write  Figure
+   =====  ==========  ===========  ==========  ======
+   0      71          358          613         542
+   1      327         614          869         542
+   2      583         891          1146        563
+   3      859         1147         1402        543
+   =====  ==========  ===========  ==========  ======
+
+The bound is therefore 542 cycles alone and 564 in a sequence, with the same
 read-out allowance as the block (section Replay bandwidth). No order of the
 cycle model's searches exceeds it (run record R5: the orders of runs R1 to
 R4, AR-1, AR-5, the starving families of DB-2, every sequence of up to six
 batches, and a search aimed at banks whose pointers lie on different words).
+The starving families are the two of DB-2 in the design review: one bank's
+pairs mostly in the last box words of the batch, and three full-screen boxes
+followed by one-pair boxes. AR-5's order puts 192 one-pair boxes of banks 1 to 3
+ahead of 64 one-row boxes that give bank 0 all of its pairs.
 
 A single box store of four boxes a word, shared by the four banks, was
 modelled first, since it keeps the requirements' count of memories. Its
@@ -546,8 +593,18 @@ The cycle model runs the derivative as the scheme ``p20``
 (``replay_model.py --scheme p20``), and its self-test compares it with the
 derivative's bench runs as it does the block's. The derivative's bench run
 ``adverse`` holds its own worst orders of the search, DB-2's two starving
-families, AR-1 and AR-5, and the bench's goals judge ``batch``, ``uneven``
-and ``adverse`` against 620 cycles with no allowance.
+families, AR-5, AR-1 and a batch whose one-tile boxes come last, ahead of
+three all-bank batches (DB-10), and the bench's goals judge ``batch``,
+``uneven`` and ``adverse`` against 620 cycles with no allowance.
+
+In the floorplan each bank's box copy stands west of its cluster, in MY with
+its pins east, with a channel of 16 um between it and the back of the bank's
+parity 0 list memory for the copy's logic and the replay queue, so that the
+queue lies next to the scatter loop. The banks' clusters shift west by the
+two copies and channels, and the record FIFO and the pins stay where they
+are. The frozen outline is kept, and the memories take 9,595 um2, so the
+derivative starts at 63.5% utilization against the block's 63.0%, within
+the floorplan check's allowance of three points around 62%.
 
 Flow control
 ============
