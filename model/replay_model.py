@@ -64,6 +64,8 @@ class Timing:
     scan: int = 19
     readout: bool = True
     admit: int = 3
+    # beats that the admission queue takes beyond its settled fill before it stalls the front end
+    headroom: int = 3
 
 
 TIMING = Timing()
@@ -265,13 +267,22 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
     scan_done_at = [None, None]
     done_batches = 0
 
+    front_stalled = False
+
     cycle = 0
     while cycle < limit:
         # front end
         if next_accept < len(beats):
             back = next_accept - timing.window
-            if (next_accept == 0 or cycle > accept[next_accept - 1]) and \
-                    (back < 0 or (counted[back] is not None and counted[back] <= cycle + timing.lead)):
+            settled = back < 0 or (counted[back] is not None and counted[back] <= cycle + timing.lead)
+            # a short pause of the count fills the admission queue without a stall; once the queue stalls the
+            # front end, it takes beats again only at the settled fill
+            if settled:
+                front_stalled = False
+            elif next_accept - next_count >= timing.window + timing.headroom:
+                front_stalled = True
+            open_front = settled or (not front_stalled and next_accept - next_count < timing.window + timing.headroom)
+            if (next_accept == 0 or cycle > accept[next_accept - 1]) and open_front:
                 accept[next_accept] = cycle
                 k, n = beats[next_accept]
                 if n == 0:
@@ -297,7 +308,7 @@ def simulate(batches, scheme=PRESENT, timing=TIMING, limit=40000):
                 if not live or fetched[fp][b]:
                     continue
                 if quads[b][fp] == 0:
-                    if ready[fp] and not bank.flight:
+                    if ready[fp]:
                         fetched[fp][b] = True
                         fetch_parity[b] = 1 - fp
                     continue
@@ -591,10 +602,22 @@ BENCH = {
 }
 BENCH_ORIGIN = 71
 
+# the same runs of the derivative, whose adverse run holds its own orders
+BENCH_COPIES = {
+    "batch": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1148, 1403), (1115, 1424, 1679),
+              (1392, 1681, 1936), (1648, 1957, 2212), (1925, 2225, 2480), (2193, 2490, 2745), (2458, 2758, 3013)],
+    "uneven": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1147, 1402)],
+    "readout": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1235, 1490), (1122, 1509, 1764)],
+    "adverse_b": [(71, 358, 613), (327, 614, 869), (583, 891, 1146), (859, 1147, 1402), (1115, 1424, 1679),
+                  (1392, 1680, 1935), (1648, 1957, 2212), (1925, 2213, 2468), (2181, 2490, 2745), (2458, 2749, 3004),
+                  (2714, 3023, 3278), (2991, 3282, 3537), (3247, 3556, 3811), (3524, 3815, 4070), (3780, 4089, 4344),
+                  (4057, 4348, 4603), (4313, 4622, 4877), (4590, 4881, 5136), (4846, 5155, 5410), (5123, 5414, 5669)],
+}
 
-def calibration(timing=TIMING, scheme=PRESENT):
+
+def calibration(timing=TIMING, scheme=PRESENT, bench=None):
     rows = []
-    for name, expected in BENCH.items():
+    for name, expected in (BENCH if bench is None else bench).items():
         result = simulate(run_batches(name), scheme, timing)
         for k, (accept, first, last) in enumerate(expected):
             got = (result.accept[k] + BENCH_ORIGIN, result.first_write[k] + BENCH_ORIGIN,
@@ -742,11 +765,13 @@ def worst_orders():
 
 def self_test():
     failures = 0
-    for name, k, expected, got in calibration():
-        drift = max(abs(a - b) for a, b in zip(expected, got))
-        status = "ok" if drift <= 2 else "FAIL"
-        failures += drift > 2
-        print(f"{status:4s} {name:7s} batch {k}: bench {expected}, model {got}")
+    checks = [("block", calibration()), ("copies", calibration(scheme=CANDIDATES["p20"], bench=BENCH_COPIES))]
+    for design, rows in checks:
+        for name, k, expected, got in rows:
+            drift = max(abs(a - b) for a, b in zip(expected, got))
+            status = "ok" if drift <= 2 else "FAIL"
+            failures += drift > 2
+            print(f"{status:4s} {design:6s} {name:9s} batch {k}: bench {expected}, model {got}")
     import replay_orders
     ar1 = figure(PRESENT, replay_orders.ar1(random.Random(1)))
     status = "ok" if abs(ar1 - 716) <= 2 else "FAIL"
