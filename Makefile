@@ -569,10 +569,14 @@ ci: tools-check
 
 # the derivative's lint, bench, mutants and coverage beside its flow through placement, with the cycle model's
 # self-test, which compares the model with the bench runs of both designs
-DERIVATIVE_CHECKS = signoff-ci place placed-gate check-floorplan signoff-early
-.PHONY: derivative-ci
+# (the flow's stages run one at a time, since its own make would start them side by side under -j)
+DERIVATIVE_FLOW_CHECKS = place placed-gate check-floorplan signoff-early
+.PHONY: derivative-ci derivative-flow
 derivative-ci: model
-	$(MAKE) --no-print-directory CONFIG=tsu_b -j 2 $(DERIVATIVE_CHECKS)
+	$(MAKE) --no-print-directory CONFIG=tsu_b -j 2 signoff-ci derivative-flow
+
+derivative-flow:
+	$(MAKE) --no-print-directory -j 1 $(DERIVATIVE_FLOW_CHECKS)
 
 flow-checks:
 	$(MAKE) --no-print-directory -j 1 $(FLOW_CHECKS)
