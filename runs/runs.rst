@@ -56,9 +56,11 @@ is not a figure of that stage.
                                           extracted
    S5     12cf7df, run P18    sign-off,   +24.4      0         +15.0   sign-off    sign-off   25,175        S5
           (release 1.1)       release                                  passed      passed
+   P19    372a3ad, RTL of     GDS         +21.7,     0         +6.0    none        0          not read      P19
+          25ed37c (TSU-B)                 extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
-Runs R1 to R4 are searches on the cycle model of replay and scatter
+Runs R1 to R5 are searches on the cycle model of replay and scatter
 (``model/replay_model.py``), which reproduces the bench's batches exactly.
 Each gives the worst batch figure found for a replay scheme, in cycles,
 against the specification's 620.
@@ -81,5 +83,9 @@ against the specification's 620.
    R4     hand-off at counting, 48 boxes a batch    553    575          700        R4
    R4     hand-off at counting, lowest first, 40    576    597          614        R4
           boxes a batch
+   R5     plan A: one four-box store a batch,       561    584          606 (six   R5
+          starving first, 32 boxes                                       batches)
+   R5     plan B: own copy in every bank, 20 boxes  542    563          564 (six   R5
+          (Stolzite-TSU-B)                                               batches)
    =====  ========================================  =====  ===========  =========  ==========
 
