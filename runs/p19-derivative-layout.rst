@@ -1,6 +1,6 @@
-=================================
-P19: the layout of Stolzite-TSU-B
-=================================
+=========================================
+P19 and P20: the layout of Stolzite-TSU-B
+=========================================
 
 Commit 372a3ad with the RTL of 25ed37c, ``make CONFIG=tsu_b final`` from
 synthesis to GDS inside the frozen outline with eight threads, in
@@ -61,5 +61,29 @@ two buffers. The floorplan check, the placed gate, the routed gate and the
 clock reports pass. Bank 3's write-address select has the least slack of the
 selects, 37.2 ps; its path was not looked into further.
 
-Not run on P19 itself: the sign-off command, which ran on the same commit
-from a clean checkout as S6.
+Hold margin, run P20
+====================
+
+P19's hand-off views read -1.9 ps of hold at the fast corner on the path
+from ``scan_in[1]`` to the first flop of its chain, where the eco stage had
+read +6.0 ps. The views are written without the inputs' driving cell, which
+the chip's own timing supplies (integration notes, section Views), so an
+input path is faster there. The eco stage's hold margin of the derivative
+went from 5 to 15 ps (the block keeps 5), and P20 reran from the eco stage.
+
+.. table:: P19 against P20
+
+   ======================================  =====================  =====================
+   Figure                                  P19                    P20
+   ======================================  =====================  =====================
+   Cells added by the eco stage            2                      2,452
+   Setup, slow corner, routed, extracted   +21.7 ps               +21.7 ps
+   Hold, fast corner, eco stage            +6.0 ps                +18.5 ps
+   Hold, fast corner, views                -1.9 ps (scan_in[1])   +15.0 ps
+   Scan input hold, fast, views            -1.9 ps                +18.1 ps
+   Skew, routed                            26.3 ps                26.3 ps
+   Write-address select (worst)            +37.2 ps               +37.2 ps
+   ======================================  =====================  =====================
+
+The routed gate and the clock reports pass on P20. The release run of the
+derivative, S8, built P20 again from a clean checkout.

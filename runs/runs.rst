@@ -58,6 +58,8 @@ is not a figure of that stage.
           (release 1.1)       release                                  passed      passed
    P19    372a3ad, RTL of     GDS         +21.7,     0         +6.0    none        0          not read      P19
           25ed37c (TSU-B)                 extracted
+   P20    605bbba (TSU-B)     GDS         +21.7,     0         +18.5   none        0          not read      P19
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
