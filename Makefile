@@ -558,7 +558,7 @@ signoff-goals: $(STAMPS)/final.done
 	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff-goals
 
 signoff-early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/export/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/export/placed.def --out $(BUILD)/signoff-early
 
 # the sign-off command's bench and mutant checks run beside the layout and its checks, each in turn
 FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
