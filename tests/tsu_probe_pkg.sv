@@ -41,7 +41,14 @@ package tsu_probe_pkg;
     copies_registered++;
   endfunction
 
+  // set by the bench once the first core reset has been released; from a random start a copy may read
+  // before its read valid has cleared
+  bit copy_reads_judged = 1'b0;
+
   function automatic void note_copy_read(int address, bit complete, string where);
+    if (!copy_reads_judged) begin
+      return;
+    end
     copy_reads++;
     if (!complete) begin
       if (copy_early_reads == 0) begin

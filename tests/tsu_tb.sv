@@ -695,6 +695,9 @@ module tsu_tb;
       end
     end else begin
       core_low_edges = 0;
+      if (core_reset_seen) begin
+        tsu_probe_pkg::copy_reads_judged = 1'b1;
+      end
       if (core_high_edges < 1000000) begin
         core_high_edges++;
       end
