@@ -300,6 +300,59 @@ lockup latch is needed, and each scan flop inverts, so a chain of odd length
 returns the complement of its input. The order of every chain is written
 beside the placed netlist (``scan_chains.txt``).
 
+Stolzite-TSU-B
+==============
+
+Stolzite-TSU-B is the block built with a copy of the boxes in every binning
+bank (Stolzite-TSU specification, section Box copies), which meets the batch
+figure on every evenly spread order. It is a memory option: the chip team
+must accept its 16 memories in place of the requirements' 14, with no
+256x32 box store, before it replaces the block. Its pins, outline,
+abstract's outline, supplies, clocks, resets, port budgets, registers and
+scan chains are those of the block, and this manual holds for it except as
+below. Its figures come from its layout, run P20, and its release run S8
+(``runs/``).
+
+.. table:: What differs for the chip
+
+   ====================  ==========================================  ==========================================
+   Item                  Stolzite-TSU                                Stolzite-TSU-B
+   ====================  ==========================================  ==========================================
+   Memories              14: four ``fakeram7_64x256``, two           16: four ``fakeram7_64x256``, eight
+                         ``fakeram7_256x32`` (box stores), eight     ``fakeregfile_128x64`` (bin lists), four
+                         ``fakeregfile_128x64`` (bin lists)          ``fakeregfile_128x64`` (box copies,
+                                                                     ``g_bank[b].u_bank.g_copy.u_copy.u_store``)
+   Memory area           9,174 um2                                   9,595 um2
+   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.2`` package,
+                                                                     ``build/tsu_b/flow/export``; the same file
+                                                                     names and top module ``tsu``
+   Setup, slow corner    +24.4 ps (S5)                               +26.2 ps (S8)
+   Hold, fast corner     +15.0 ps (S5)                               +18.2 ps (S8)
+   Clock insertion,      279, 212, 177 ps (S5)                       262, 199, 166 ps (S8)
+   ``clk`` (slow,
+   typical, fast)
+   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      134.1 mW, 65.3 mW in the memories (S8's
+                                                                     workload, the project's IR report)
+   IR drop (est.)        1.33% (S5)                                  VDD 1.80%, VSS 2.39% over the 2% limit
+                                                                     (S8's workload, the project's IR report)
+   Batch figure          716 (``uneven``), 811 (``adverse``)         563 (``uneven``), 564 (``adverse``)
+   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF FAIL (S8): 25 checks pass, the
+                                                                     gate-level simulation failed on the
+                                                                     bench's own count of box-copy reads
+                                                                     before reset, and power and IR are open
+   ====================  ==========================================  ==========================================
+
+The timing views of the derivative are written as the block's, one mode and
+corner a session, from the same constraints. Its memory power rests on the
+same 1.5 mW a memory beyond its Liberty power, for 16 memories, so the
+difference in memory power is an estimate as well. The sign-off command's
+power and IR checks stop on the locked limits' power entry for the block's
+box stores, which the derivative does not have, so the derivative's power
+and drop come from the project's IR report on the workload's instance power
+that the command wrote. The drop is over the limit on 15 nodes of the first
+row of cells above bank 3's box copy, where no core strap crossed the row's
+``VSS`` rail (``signoff/pending``, tsu_b:ir).
+
 Open items
 ==========
 
