@@ -45,6 +45,9 @@ export SCAN_CHAINS = $(RESULTS_DIR)/3_scan_chains.txt
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export MACRO_HALO_UM = 2.0
+# the derivative's memories stand in rows where the first row of cells past a memory's end had no strap
+# (run P21); the block keeps its grid
+export MEMORY_GRID_END_HALO_UM = $(if $(filter tsu_b,$(TSU_CONFIG)),1.0,$(MACRO_HALO_UM))
 export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO_UM)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO_UM)

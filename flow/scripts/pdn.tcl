@@ -32,8 +32,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # hemmed in the register files' pins; the memory grid climbs to the core's M8 on M7 straps of its own,
 # because M6 stripes drawn past the memory to the core's M7 straps put a second via array into the core's
 # crossings there
+# (left, bottom, right, top); the pins lie on the side edges, and a halo at the top and bottom edges that is
+# narrower than the rows' halo lets the core straps reach the first row of cells past a memory's end
+set side_halo $::env(MACRO_HALO_UM)
+set end_halo $::env(MEMORY_GRID_END_HALO_UM)
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_masters] \
-  -halo [lrepeat 4 $::env(MACRO_HALO_UM)]
+  -halo [list $side_halo $end_halo $side_halo $end_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.128 -pitch 4.0 -offset 1.0
