@@ -604,7 +604,10 @@ queue lies next to the scatter loop. The banks' clusters shift west by the
 two copies and channels, and the record FIFO and the pins stay where they
 are. The frozen outline is kept, and the memories take 9,595 um2, so the
 derivative starts at 63.5% utilization against the block's 63.0%, within
-the floorplan check's allowance of three points around 62%.
+the floorplan check's allowance of three points around 62%. Its memory
+grid keeps a halo of 1 um rather than 2 um at the memories' top and bottom
+edges, which carry no pins, so that the core straps cross the rail of the
+first row of cells past a memory's end (run P21).
 
 Flow control
 ============

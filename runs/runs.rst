@@ -60,6 +60,15 @@ is not a figure of that stage.
           25ed37c (TSU-B)                 extracted
    P20    605bbba (TSU-B)     GDS         +21.7,     0         +18.5   none        0          not read      P19
                                           extracted
+   S6     c8ac06f, run P19    sign-off    refused    not run   not     not run     not run    not read      S8
+          (TSU-B)                                              run
+   S7     605bbba, run P20    sign-off,   passed     passed    passed  sign-off    not run    not read      S8
+          (TSU-B)             partial                                  passed
+   S8     7c9a850, run P20    sign-off,   +26.2      0         +18.2   sign-off    sign-off   25,079        S8
+          (TSU-B, release     release                                  passed      passed
+          1.2)
+   P21    f718d08 (TSU-B)     GDS         +20.1,     0         +19.0   none        0          not read      P21
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
