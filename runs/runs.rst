@@ -67,6 +67,8 @@ is not a figure of that stage.
    S8     7c9a850, run P20    sign-off,   +26.2      0         +18.2   sign-off    sign-off   25,079        S8
           (TSU-B, release     release                                  passed      passed
           1.2)
+   S9     6031371, run P20    gate-level  not run    not run   not     not run     not run    not read      S8
+          (TSU-B)             only                             run
    P21    f718d08 (TSU-B)     GDS         +20.1,     0         +19.0   none        0          not read      P21
                                           extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========

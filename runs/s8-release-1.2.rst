@@ -21,7 +21,7 @@ limits, one at a time.
                                                                        release bars was needed
    S8    7c9a850   ``make release CONFIG=tsu_b SIGNOFF_CORES=3         SIGNOFF FAIL: 25 passed, gatesim failed,
                    SIGNOFF_ARGS=--record``                             power and ir open; 9,860 s
-   S9    6031371   ``signoff run signoff/tsu_b.toml --only gatesim``   @S9_OUTCOME@
+   S9    6031371   ``signoff run signoff/tsu_b.toml --only gatesim``   gatesim passed, 24 of 24; 1,390 s
    ====  ========  ==================================================  ==========================================
 
 S6 ran the layout of run P19 to GDS, wrote the views and started the command,
@@ -114,7 +114,18 @@ four-state reset, routed gate and floorplan.
 S9
 ==
 
-@S9_TEXT@
+S9 ran the gate-level check alone on S8's layout, in the same checkout after
+the bench fix (commit 6031371): every run passed on the synthesized and the
+final netlist from three random starts and from all ones.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1381 s
+   SIGNOFF PARTIAL tsu_b (not signed off): 1 passed; not run: lock, design, ...
+
+With S8 and S9 together, every check of the derivative passes but power and
+ir, which are open (``signoff/pending``). No single run gives that verdict,
+and the release bars were not applied.
 
 Package
 =======

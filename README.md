@@ -9,17 +9,35 @@ up to 256 into bin lists for 256 tiles of 64 x 64 pixels. Records leave on a
 scissor, cull and batch controls. It is one flat ASAP7 hard macro with 14 SRAM
 macros, clocked at 1.475 GHz.
 
-![Routed layout, run P18](doc/layout.png)
+The repository builds two configurations of the one design. Stolzite-TSU, the
+block, is the requirements' design with its two 256x32 box stores.
+Stolzite-TSU-B (`make CONFIG=tsu_b`, parameter `BOX_COPIES`) replaces them
+with a copy of the boxes in each of the four binning banks, four
+128x64 register files, which meets the batch figure on every evenly spread
+order with a written bound (specification, section Box copies). It keeps
+every port, pin, clock, mode, limit and the outline, but departs from the
+requirements' two 256x32 box stores and 14 memories (it has 16), so it is
+offered to the chip team as a memory option of the design (DB-4), and the
+block stays the requirements' design.
 
-The layout is routed and streamed to GDS. Release 1.1 (commit 12cf7df) was
-built from a clean checkout and put through the whole sign-off as run S5, on
-the layout of run P18. **The block is not signed off.** S5's verdict is
-SIGNOFF OPEN: 27 checks pass, the lock check and electrical among
-them, and the goals check is open on the batch figure of uneven replay orders
-(AR-1). `signoff/pending` lists every open item with its figure and cause,
-and `runs/s5-release-1.1.rst` holds S5's report. The RTL was frozen at commit
-d463d61 and changed once since, for release 1.1 (see the specification,
-section RTL freeze).
+| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P20) |
+| --- | --- |
+| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P20](doc/layout_b.png) |
+
+Both configurations are routed and streamed to GDS, each built from a clean
+checkout and put through the whole sign-off.
+
+* **Stolzite-TSU-B, release 1.2, is not signed off.** Its release run S8
+  (`runs/s8-release-1.2.rst`) on the layout of run P20 gives SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open.
+* **Stolzite-TSU, release 1.1, is not signed off.** Its release run S5
+  gives SIGNOFF OPEN: 27 checks pass, and the goals check is open on the batch
+  figure of uneven replay orders (AR-1), which `signoff/pending` lists with
+  its figure and cause. Release 1.2 leaves the block as released: its
+  present RTL is proved equal to the synthesized netlist of release 1.1
+  (`make base-equivalence`).
+
+The RTL was frozen at commit d463d61 and changed for release 1.1 and for the
+derivative (specification, section RTL freeze).
 
 ## Releases
 
@@ -27,64 +45,59 @@ section RTL freeze).
 | --- | --- | --- | --- | --- |
 | 1.0 | e1f5157 | S4 (`runs/s4-release-1.0.rst`) | P17 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 743 cycles against 620) |
 | 1.1 | 12cf7df | S5 (`runs/s5-release-1.1.rst`) | P18 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620) |
+| 1.2 | 7c9a850 | S8 (`runs/s8-release-1.2.rst`) | P20 (Stolzite-TSU-B) | SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open; the block's 1.1 package unchanged |
 
-Each release rebuilds from its commit with `make release`. Release 1.1
-changes from 1.0:
+Each release rebuilds from its commit with `make release` (`make release
+CONFIG=tsu_b` for 1.2). Release 1.2 adds the derivative:
 
-* The eight clock gates that stayed open while their logic was idle now
-  close; the bench judges 254 of 257 gates.
-* The hand-off SDC names every endpoint that a timer lists as unconstrained,
-  with its reason, and `make views` stops on any other (`doc/integration.rst`,
-  section Endpoints without a clocked check).
-* The batch figure is defined as measured, with an allowance for the
-  read-out: a batch may take longer by the bin-list words beyond 256 of the
-  batches two and three before it (AR-2, bench run `readout`: 631 and 642
-  cycles two and three batches behind a 352-word batch, against 720 and
-  716).
-* The replay is unchanged. Run R4 tried boxes handed to the banks at
-  counting: it meets 620 on every order searched only with a 64-box queue a
-  batch and bank, beyond the cell ceiling and without a bound, so AR-1 stays
-  open. The bench run `adverse` now also holds AR-1's order in its slowest
-  sequence of six batches (811 cycles).
+* Each binning bank holds its own copy of the boxes of both batches and reads
+  it alone, one word of four boxes a cycle, into a 20-box queue, so a bank
+  writes its pairs of a batch in consecutive cycles. That bounds the batch
+  figure at 542 cycles alone and 564 in a sequence for every evenly spread
+  order (run R5). One shared store of four-box words, which would keep the
+  requirements' memory count, has no bound and was not taken.
+* The bench learns the configuration from the RTL's package, opens
+  `deadlock` with DB-1's batch from idle, fails a run on any read of a
+  half-written box word, and runs the derivative's own adverse orders.
+* The design review adds DB-1 to DB-12 (`doc/design_review.rst`).
+* The hand-off package `tsu-1.2` holds the derivative's views in `tsu_b/`
+  and the package of release 1.1, checked against its recorded checksum.
 
-| Item | Release 1.1 |
+| Item | Release 1.2 |
 | --- | --- |
-| Built by | `make release SIGNOFF_CORES=3 SIGNOFF_ARGS=--record` on a clean checkout, run S5: 9,664 s, at most 33.3 GB of the machine's memory |
-| Release bars | not run (`signoff run signoff/tsu.toml --release` fails on any open item) |
-| Hand-off | `build/handoff/tsu-1.1.tar.gz`, built by S5 and again from S5's views by `make handoff` on the commit that records S5, so that it carries the corrected documents (the S5 record lists both): merged GDS, abstract LEF, netlist without `assign`, Liberty and SPEF at the slow and fast corners, the SDC of the `func` and `shift` modes, the pin order, the timing and IR reports, the integration, interface and specification documents, the open items, a `RELEASE` file with the version and commit, and SHA-256 checksums (listed in the S5 record) |
+| Built by | `make release CONFIG=tsu_b SIGNOFF_CORES=3 SIGNOFF_ARGS=--record` on a clean checkout of 7c9a850, run S8: 9,860 s; the verdict stopped it before the package |
+| Release bars | not run: the command's power and IR checks stop on the locked limits' power entry for the block's box stores, which the derivative does not have (`tsu_b:power`, `tsu_b:ir` in `signoff/pending`), and the bars fail on any open item |
+| Hand-off | `build/tsu_b/handoff/tsu-1.2.tar.gz`, built by `make handoff` on commit 6031371 from S8's views (the S8 record lists its checksums): the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte, with a `RELEASE` file and SHA-256 checksums |
 
 ## Targets and results
 
-Figures come from the release run S5 on the layout of run P18
-(`runs/s5-release-1.1.rst`, `runs/p18-release-1.1-layout.rst`, the replay
-model runs R1 to R4 and the run table in `runs/runs.rst`).
+Figures of the block come from its release run S5 on the layout of run P18,
+and those of the derivative from its release run S8 on the layout of run
+P20 (`runs/`).
 
-| Target | Required | Measured | State |
+| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.2, S8) |
 | --- | --- | --- | --- |
-| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +24.4 ps (S5) | met |
-| Hold, fast corner, routed | no miss | worst +15.0 ps, both modes (S5) | met |
-| Router and DRC violations | none | 0 and 0 (S5; DRC on the 111 windows of 551 that the deck drew, and 0 on two further draws of 111 each beside S5) | met |
-| Slew and capacitance | the library's 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns (slow), 0.166 ns (typical), 0.164 ns (fast), worst load 14.9 fF, both modes (S5) | met |
-| Clock tree after the tree | skew <= 30 ps, insertion <= 350 ps, port registers within 30 ps of the mean | skew 27.0 ps, 303.9 to 330.9 ps (S5, `make clock-report`) | met |
-| Clock skew on routed, extracted wires | the same 30 ps | 27.0 ps, port registers within 8.7 ps (S5, `make clock-report-routed`); 24.2 ps by the sign-off command (S5) | met |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | routed, extracted slack of the loop at least +90.2 ps, of the write-address select at least +57.6 ps (S5, `make loop-timing-routed`) | met |
-| Batch figure, standard orders | at most 620 cycles | 577 (S5) | met |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`, S5; the worst orders found by the replay model, and AR-1's order in its slowest sequence of six batches) | open |
-| Batch figure behind a long bin list (AR-2) | 620 cycles and the words beyond 256 of the batches two and three before | 631 and 642 against 720 and 716 (`readout`, S5) | met |
-| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 (S5) | met |
-| First bin-list word after scatter end | at most 5 cycles | 5 (S5) | met |
-| Clock gates close when idle | every gate | 254 of 257 judged closed (S5) in the bench's idle windows; the status crossing's 3 open once every handshake round, which runs continuously, and are not judged | met |
-| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (S5) | reported |
-| Outline | 280.638 x 187.920 um die, at most 52,738 um2 | 52,737.5 um2; core 278.5 x 185.8 um at 63.0% at the floorplan (S5, `make check-floorplan`) | met |
-| North pin order | vertex, record, bin-list | checked by `make check-floorplan` and `make pin-order` | met |
-| SLVT share | at most 32% | 6.7% of placed cells (S5, `make check-floorplan`) | met at placement |
-| Scan | 16 chains in clk, one in hclk, balanced | 1,943 or 1,944 flops, and 233 (S5); shift test passes (`make scan-shift`) | met |
-| Coverage | 90% of lines and branches | 99.92% of lines, 99.80% of branches (S5, and CI) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (S5) | met |
-| Static IR drop | at most 2% per rail | 1.33% (S5) | met |
-| Power | reported | 118.8 mW on the workload, 50.4 mW of it in the memories (S5, estimate) | reported |
-| Hand-off SDC | no endpoint untimed without a reason | 14 listed in `func` and 27 in `shift`, each named with its reason; `make views` stops on any other | met |
-| Crossings, structure, equivalence, RTL registers, LVS, grid, routing, gate-level simulation, bench, macros, constraints, corners, parasitics, clocks | sign-off checks | pass in S5 | met |
+| Memories | 14, with two 256x32 box stores | 14 | 16, no 256x32 box store (DB-4) |
+| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +26.2 ps |
+| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +18.2 ps |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn) |
+| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.243 ns (slow), worst load 9.9 fF |
+| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 26.3 ps (project, P20), 24.0 ps (sign-off) |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +97.3 ps, select +37.2 ps (P20) |
+| Batch figure, standard orders | at most 620 cycles | 577 | 564 |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 563 (`uneven`), 564 (`adverse`, the derivative's own worst orders) |
+| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 631 and 642 against 720 and 716 | 642 (`readout`) |
+| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 |
+| First bin-list word after scatter end | at most 5 cycles | 5 | 5 |
+| Clock gates close when idle | 254 or more judged | 254 of 257 | 264 of 267 |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (reported) | 144,151 (reported) |
+| Outline | at most 52,738 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2, 63.5% at the floorplan |
+| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 233 |
+| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Static IR drop | at most 2% per rail | 1.33% | VDD 1.80%, VSS 2.39% by the project's report on S8's workload: open (`tsu_b:ir`); 1.69% on P21, not signed off |
+| Power | reported | 118.8 mW (estimate) | 134.1 mW, 65.3 mW of it in the memories, by the project's report (estimate) |
+| Other sign-off checks | pass | pass | pass in S8, but for gate-level simulation (bench fault, S9) and power and IR (open) |
 
 ## Using the repository
 
@@ -96,13 +109,18 @@ versions. The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks beside the layout flow to GDS, then the early sign-off checks on the
-placed design, the project's own checks of the floorplan, scan chains, SLVT
+checks of both configurations beside the block's layout flow to GDS and the
+derivative's flow through placement, with the cycle model's self-test
+against the bench runs of both, then the early sign-off checks on the
+placed designs, the project's own checks of the floorplan, scan chains, SLVT
 share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, and last the goals, whose outline
-figures come from the final layout. It took 20 minutes on 15 cores for
-commit c67ca03, whose flow builds run P18.
+figures come from the final layout. It took 34 minutes on 15 cores for
+commit f718d08, whose flow builds runs P18 and P21 (through placement).
+
+`CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
+`build/tsu_b` and signs off with `signoff/tsu_b.toml`.
 
 `make signoff` rebuilds the layout to GDS and its hand-off views, runs the
 whole sign-off in both modes and the project's checks
@@ -124,8 +142,9 @@ clean checkout the release took 2 h 41 min with three cores and at most
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
 | `make release` | `make signoff`, then `make handoff` |
-| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit |
-| `make picture` | `doc/layout.png` from the final layout |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.2.tar.gz`, which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
+| `make picture` | `doc/layout.png` from the final layout (`doc/layout_b.png` for the derivative) |
+| `make base-equivalence` | release 1.1's synthesized netlist rebuilt from its commit, its hash checked, and the block's present RTL proved equal to it |
 
 Build results go to `build/`. Stages are rerun when the content of their
 inputs changes.
@@ -148,7 +167,7 @@ inputs changes.
 
 `signoff/pending` lists every known miss with its figure and cause.
 
-* Batch figure on uneven orders (AR-1): 716 cycles on the bench run `uneven`
+* Batch figure on uneven orders (AR-1), the block only: 716 cycles on the bench run `uneven`
   and 811 on `adverse`, against 620. The box store's one read port gives two
   boxes a cycle where four banks of one-pair boxes need four. Deeper queues,
   three arbitration rules, reads during counting and boxes handed to the
@@ -157,7 +176,8 @@ inputs changes.
   the 14 of the requirements, and the hand-off meets 620 on every order
   searched only with a 64-box queue a batch and bank, beyond the cell ceiling
   and without a bound (specification, section Replay bandwidth). This alone
-  keeps S5 from SIGNOFF PASS.
+  keeps S5 from SIGNOFF PASS. Stolzite-TSU-B is the memory option that meets
+  it.
 * Cell count: 144,453 synthesized cells at two lanes against the estimate of
   80,000, reported as it is, and above the 110,000 cells that the sign-off
   command fits in one level on this machine; S5 ran at three cores. One lane
@@ -170,6 +190,11 @@ inputs changes.
   is held at 1; the sign-off command times them (`doc/integration.rst`).
 * Release bars: release 1.1 carries the open items above, so the release
   bars of the sign-off command were not applied to it.
+* Stolzite-TSU-B departs from the requirements' memories (16 instead of 14,
+  no 256x32 box store) and is offered as a memory option that the chip team
+  must accept (DB-4, DB-5). It has no open item of its own in
+  `signoff/pending`; `tsu_b:power` and `tsu_b:ir` stand for it. The locked limits give power for the block's box stores, which stops the command's power and IR checks on the derivative, and the project's IR report gives VSS 2.39% on P20, over the 2% limit, in the first row of cells above bank 3's box copy. Run P21 draws the grid to the memories' ends (VSS 1.69%) and has not had a whole sign-off run.
 
-Figures in this README come from the release run S5 on commit 12cf7df
-(release 1.1). The commits after it change only documents and records.
+Figures in this README come from the release runs S5 on commit 12cf7df
+(release 1.1) and S8 on commit 7c9a850 (release 1.2), and from the layout
+runs P18 and P20. The commits after 7c9a850 add the derivative's integration notes and records, the bench fix of S9 and the grid of run P21.
