@@ -1,4 +1,4 @@
-include = "signoff/tsu.limits.toml"
+include = "signoff/tsu_b.limits.toml"
 name = "tsu_b"
 design = "design_b.json"
 patience = 2
@@ -136,17 +136,6 @@ reason = "configuration hold register, copied into clk only when the synchronize
 scheme = "qualified"
 from = ["*.hold_busy", "*.hold_ready", "*.hold_triangles*", "*.hold_survivors*", "*.hold_batches*"]
 reason = "status hold register, copied into hclk only when the synchronized request has toggled"
-
-# a full batch whose pairs are spread evenly over the banks but unevenly over the box-store words
-[[goal]]
-figure = "bench_uneven_batch_cycles"
-max = 620
-
-# the worst orders that the replay model's search found between all-bank batches, then AR-1's order in its
-# slowest sequence of up to six batches
-[[goal]]
-figure = "bench_adverse_batch_cycles"
-max = 620
 
 # clock gates that the bench judges closed in idle windows (all but the status crossing's three)
 [[goal]]
