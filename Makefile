@@ -186,10 +186,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 # skew, then setup and hold at both corners; changed nets are routed again, and the limits are reported
 # at each corner, each in its own session
 ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrical.tcl clock_skew.tcl)
-# the derivative's hold margin covers the 8 ps by which a scan input path measured less in the views, whose
-# inputs have no driving cell, than in this stage (run P20)
-ECO_HOLD_MARGIN = $(if $(filter tsu_b,$(CONFIG)),15,5)
-ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# the derivative's hold repair sees input paths as the hand-off views do, without the inputs' driving cell,
+# since a scan input path measured 8 ps less there than in this stage (run P19); the block's eco stage of
+# release 1.1 keeps the driver on both sides (run P22)
+ECO_INPUT_HOLD = $(if $(filter tsu_b,$(CONFIG)), INPUT_HOLD=views)
+ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5$(ECO_INPUT_HOLD)
 ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
 ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \
   $(MACRO_LIB_COPIES)

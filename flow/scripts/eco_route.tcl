@@ -7,7 +7,42 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# the hand-off views are written without the inputs' driving cell (the chip's timing supplies it), so an
+# input path reaches its first register earlier there than under the driver, and its hold is less. With
+# INPUT_HOLD=views the constraints' driving cell is set on the data inputs for the late paths alone, and on
+# no clock port, as in the views: setup and the slew limits keep the data inputs' driver, and hold sees the
+# input paths as the views do
+set input_hold [expr {[info exists ::env(INPUT_HOLD)] ? $::env(INPUT_HOLD) : "driver"}]
+if {$input_hold eq "views"} {
+  rename set_driving_cell set_driving_cell_both
+  proc set_driving_cell {args} {
+    set data [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] in $data} {
+        lappend ports $port
+      } else {
+        incr ::clock_ports_left
+      }
+    }
+    incr ::late_drivers [llength $ports]
+    set_driving_cell_both -max {*}[lrange $args 0 end-1] $ports
+  }
+  set ::late_drivers 0
+  set ::clock_ports_left 0
+  read_sdc $::env(SDC)
+  rename set_driving_cell {}
+  rename set_driving_cell_both set_driving_cell
+  if {$::late_drivers == 0} {
+    error "eco: INPUT_HOLD=views, but the constraints set no driving cell on a data input"
+  }
+  puts "eco: a driving cell on $::late_drivers data inputs for the late paths alone, none on $::clock_ports_left clock ports"
+} elseif {$input_hold eq "driver"} {
+  read_sdc $::env(SDC)
+} else {
+  error "eco: INPUT_HOLD is views or driver, not $input_hold"
+}
 source $::env(LAYER_RC)
 source [file join [file dirname [info script]] control_nets.tcl]
 source [file join [file dirname [info script]] clock_skew.tcl]
@@ -56,10 +91,21 @@ proc misses {} {
   return [expr {$slews + $loads > 0 || $setup < $::env(SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)}]
 }
 
+# worst hold of the paths that start at an input port
+proc input_hold {corner} {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "eco: no hold path from an input at the $corner corner"
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+
 proc report_state {label} {
   foreach corner {slow fast} {
-    puts [format "eco %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
-      [worst_slack $corner max] [worst_slack $corner min]]
+    lassign [input_hold $corner] slack port
+    puts [format "eco %s %s: setup %.1f ps, hold %.1f ps, inputs' hold %.1f ps at %s" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min] $slack $port]
   }
   lassign [limit_misses] slews loads pin slew
   puts [format "eco %s: %d pins over their slew limit, %d over capacitance, worst slew %s ps at %s" \
