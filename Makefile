@@ -50,6 +50,12 @@ KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 FUNC_SDC = constraints/tsu_func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/tsu_shift.sdc constraints/tsu_common.sdc
 
+# make's own runs inside a recipe go through SUBMAKE: make runs a recipe line that names MAKE itself even in
+# a dry run (make -n), and the sign-off recipe's line also starts the sign-off command, which empties its folder
+SUBMAKE = $(MAKE) --no-print-directory
+# the sign-off command, by a name that the dry-run check can set to a marker
+SIGNOFF_COMMAND = signoff
+
 # a stamp holds the hash of a stage's inputs and is rewritten only when they change,
 # so a stage reruns when its inputs' content changes, not their dates
 define stamp
@@ -121,7 +127,7 @@ outline: $(SYNTH_NETLIST)
 FLOW_DIR = $(BUILD)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 STAMPS = $(FLOW_DIR)/stamps
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(SUBMAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOLS)
 FLOW_SETTINGS = flow/config.mk flow/cells.mk flow/outline.mk flow/scripts/layers.tcl flow/scripts/export.tcl \
   tools/tools.mk $(SDC_FILES)
@@ -271,7 +277,7 @@ views: $(STAMPS)/final.done $(PINS_FILE)
 	  printf '%-5s %-6s %-5s %-3s %6s  %-24s  %-24s  %s\n' mode corner clock dir budget "setup (port)" "hold (port)" ports; \
 	  for mode in $(VIEW_MODES); do for corner in slow fast; do grep -vE '^\S+ +\S+ +\S+ +[-+]?[0-9]' $(VIEWS_WORK)/timing_$${mode}_$$corner.txt; done; done; \
 	} > $(REPORTS_DIR)/timing.txt
-	$(MAKE) --no-print-directory ir-report
+	$(SUBMAKE) ir-report
 	python3 scripts/pin_order.py --pins $(PINS_FILE) --out $(VIEWS_DIR)/tsu_pin_order.rst
 	cat $(REPORTS_DIR)/timing.txt
 	ls -l $(VIEWS_DIR) $(REPORTS_DIR)
@@ -538,28 +544,48 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	$(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff-full > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) --no-print-directory -j 1 -k ir-report clock-report clock-report-routed loop-timing-routed scan-shift reset-x \
+	$(SUBMAKE) -j 1 -k ir-report clock-report clock-report-routed loop-timing-routed scan-shift reset-x \
 	  routed-gate check-floorplan || status=1; \
 	exit $$status
 
 # a release: the whole sign-off from the committed files, then the hand-off package
 .PHONY: release
 release: signoff
-	$(MAKE) --no-print-directory handoff
+	$(SUBMAKE) handoff
+
+# a dry run of the sign-off, the release and CI runs nothing and leaves the build folder as it was; the same
+# check on a copy of this file whose sign-off recipe calls make by name, as it did up to release 1.2, must fail
+DRY_RUN_DIR = $(BUILD)/dry-run
+DRY_RUN_TARGETS = signoff release ci$(if $(filter tsu,$(CONFIG)), base-equivalence)
+.PHONY: dry-run-check dry-run-check-fails
+dry-run-check:
+	scripts/dry_run.sh Makefile $(BUILD) $(DRY_RUN_DIR) $(DRY_RUN_TARGETS) CONFIG=$(CONFIG)
+
+dry-run-check-fails:
+	rm -rf $(DRY_RUN_DIR)-fails && mkdir -p $(DRY_RUN_DIR)-fails/build
+	sed 's/^\t\$$(SUBMAKE) -j 1 -k ir-report/\t$$(MAKE) --no-print-directory -j 1 -k ir-report/' Makefile \
+	  > $(DRY_RUN_DIR)-fails/Makefile
+	grep -q '^	$$(MAKE) --no-print-directory -j 1 -k ir-report' $(DRY_RUN_DIR)-fails/Makefile
+	! scripts/dry_run.sh $(DRY_RUN_DIR)-fails/Makefile $(DRY_RUN_DIR)-fails/build $(DRY_RUN_DIR)-fails/work signoff \
+	  CONFIG=$(CONFIG) > $(DRY_RUN_DIR)-fails/check.log 2>&1
+	cat $(DRY_RUN_DIR)-fails/check.log
+	grep -q '^FAIL the dry run started the sign-off command' $(DRY_RUN_DIR)-fails/check.log
+	grep -q '^FAIL the dry run made or changed' $(DRY_RUN_DIR)-fails/check.log
+	grep -q '^dry_run: FAIL' $(DRY_RUN_DIR)-fails/check.log
 
 # sign-off
 .PHONY: signoff-ci signoff-goals signoff-early ci
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	$(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # the goals need the outline's figures, which the placement check reads from the final layout
 signoff-goals: $(STAMPS)/final.done
-	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff-goals
+	$(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG) --only bench,placement,goals --out $(BUILD)/signoff-goals
 
 signoff-early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/export/placed.def --out $(BUILD)/signoff-early
+	$(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/export/placed.def --out $(BUILD)/signoff-early
 
 # the sign-off command's bench and mutant checks run beside the layout and its checks, each in turn
 FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan check-floorplan-fails \
@@ -568,8 +594,9 @@ FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan 
   equivalence
 .PHONY: flow-checks
 ci: tools-check
-	$(MAKE) --no-print-directory -j 3 signoff-ci flow-checks derivative-ci
-	$(MAKE) --no-print-directory signoff-goals
+	$(SUBMAKE) -j 3 signoff-ci flow-checks derivative-ci
+	$(SUBMAKE) signoff-goals dry-run-check dry-run-check-fails
+	$(SUBMAKE) CONFIG=tsu_b dry-run-check
 
 # the derivative's lint, bench, mutants and coverage beside its flow through placement, with the cycle model's
 # self-test, which compares the model with the bench runs of both designs
@@ -577,13 +604,13 @@ ci: tools-check
 DERIVATIVE_FLOW_CHECKS = place placed-gate check-floorplan signoff-early
 .PHONY: derivative-ci derivative-flow
 derivative-ci: model
-	$(MAKE) --no-print-directory CONFIG=tsu_b -j 2 signoff-ci derivative-flow
+	$(SUBMAKE) CONFIG=tsu_b -j 2 signoff-ci derivative-flow
 
 derivative-flow:
-	$(MAKE) --no-print-directory -j 1 $(DERIVATIVE_FLOW_CHECKS)
+	$(SUBMAKE) -j 1 $(DERIVATIVE_FLOW_CHECKS)
 
 flow-checks:
-	$(MAKE) --no-print-directory -j 1 $(FLOW_CHECKS)
+	$(SUBMAKE) -j 1 $(FLOW_CHECKS)
 
 # the base design's present rtl against the synthesized netlist of release 1.1, rebuilt from that commit; the
 # netlist must hash as the release run's did, so that the proof covers the netlist that release 1.1 laid out
@@ -595,7 +622,7 @@ base-equivalence:
 	@[ $(CONFIG) = tsu ] || { echo "base-equivalence: the base design only (CONFIG=tsu)"; exit 1; }
 	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/source $(RELEASED_DIR)/check/in
 	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)/source
-	$(MAKE) --no-print-directory -C $(RELEASED_DIR)/source BUILD=build synth > $(RELEASED_DIR)/synth.log 2>&1 \
+	$(SUBMAKE) -C $(RELEASED_DIR)/source BUILD=build synth > $(RELEASED_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(RELEASED_DIR)/synth.log; exit 1; }
 	echo '$(RELEASED_SYNTH_SHA256)  $(RELEASED_DIR)/source/build/synth/tsu.v' | sha256sum -c
 	$(call equivalence_reference,$(TOP),$(RELEASED_DIR)/check/in/ref.v,$(RTL_FILES),$(TOP_PARAMETERS))
