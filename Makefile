@@ -287,7 +287,7 @@ views: $(STAMPS)/final.done $(PINS_FILE)
 .PHONY: ir-report
 ir-report:
 	table=; [ $(POWER_TABLE) -nt $(RESULTS)/6_final.odb ] && table=$(POWER_TABLE); \
-	LIBS='$(TYPICAL_LIBS)' POWER_TABLE="$$table" MACRO_POWER=signoff/tsu.limits.toml SUPPLY_VOLTS=$(TYPICAL_VOLTS) SDC=$(FUNC_SDC) \
+	LIBS='$(TYPICAL_LIBS)' POWER_TABLE="$$table" MACRO_POWER=signoff/$(CONFIG).limits.toml SUPPLY_VOLTS=$(TYPICAL_VOLTS) SDC=$(FUNC_SDC) \
 	  SPEF=$(VIEWS_DIR)/tsu_slow.spef REPORT=$(REPORTS_DIR)/ir.txt $(VIEW_SETTINGS) \
 	  $(PNR_RUN) flow/scripts/ir_report.tcl > $(BUILD)/views_ir.log 2>&1 || { tail -20 $(BUILD)/views_ir.log; exit 1; }
 	cat $(REPORTS_DIR)/ir.txt

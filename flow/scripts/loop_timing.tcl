@@ -32,5 +32,20 @@ for {set bank 0} {$bank < 4} {incr bank} {
       exit 1
     }
     puts [format "bank %d %-6s slack %7.1f ps" $bank $name [get_property $path slack]]
+    set slack [get_property $path slack]
+    if {$name eq "loop" && (![info exists worst_loop] || $slack < [lindex $worst_loop 0])} {
+      set worst_loop [list $slack $bank $loop $targets]
+    }
+    if {$name eq "select" && $bank == 3} {
+      set bank3_select [list $slack $bank $loop $targets]
+    }
   }
+}
+
+# the stages of the worst loop and of bank 3's write-address select
+foreach {title entry} [list "worst scatter loop" $worst_loop "bank 3 write-address select" $bank3_select] {
+  lassign $entry slack bank from to
+  puts "loop timing: $title, bank $bank, slack [format %.1f $slack] ps"
+  report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
+    -fields {input_pin slew cap fanout} -digits 1
 }
