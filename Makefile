@@ -316,9 +316,10 @@ pin-order-fails: $(PINS_FILE)
 	test ! -e $(BUILD)/pin_order_wrong/pin_order.rst
 
 # the hand-off package: the views and reports of the last make views, the documents that the chip team
-# works from, the open items, and checksums with the version and commit. Release 1.2 carries the derivative's
-# views beside the package of release 1.1, which it checks against the checksum that release recorded.
-RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.2,1.1)
+# works from, the open items, and checksums with the version and commit. Release 1.3 (1.2 before it) carries
+# the derivative's views beside the package of release 1.1, which it checks against the checksum that release
+# recorded.
+RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.3,1.1)
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
 HANDOFF_CONTENT = $(HANDOFF_DIR)$(if $(filter tsu_b,$(CONFIG)),/tsu_b)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending

@@ -71,6 +71,8 @@ is not a figure of that stage.
           (TSU-B)             only                             run
    P21    f718d08 (TSU-B)     GDS         +20.1,     0         +19.0   none        0          not read      P21
                                           extracted
+   P22    8fe1f22 (TSU-B)     GDS         +20.0,     0         +15.3   none        0          not read      P22
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
