@@ -310,8 +310,8 @@ must accept its 16 memories in place of the requirements' 14, with no
 256x32 box store, before it replaces the block. Its pins, outline,
 abstract's outline, supplies, clocks, resets, port budgets, registers and
 scan chains are those of the block, and this manual holds for it except as
-below. Its figures come from its layout, run P20, and its release run S8
-(``runs/``).
+below. Its figures come from its layout, run P22, and its release run S10,
+which gave SIGNOFF PASS on the derivative's own locked limits (``runs/``).
 
 .. table:: What differs for the chip
 
@@ -323,35 +323,56 @@ below. Its figures come from its layout, run P20, and its release run S8
                          ``fakeregfile_128x64`` (bin lists)          ``fakeregfile_128x64`` (box copies,
                                                                      ``g_bank[b].u_bank.g_copy.u_copy.u_store``)
    Memory area           9,174 um2                                   9,595 um2
-   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.2`` package,
+   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.3`` package,
                                                                      ``build/tsu_b/flow/export``; the same file
                                                                      names and top module ``tsu``
-   Setup, slow corner    +24.4 ps (S5)                               +26.2 ps (S8)
-   Hold, fast corner     +15.0 ps (S5)                               +18.2 ps (S8)
-   Clock insertion,      279, 212, 177 ps (S5)                       262, 199, 166 ps (S8)
+   Setup, slow corner    +24.4 ps (S5)                               +25.7 ps (S10)
+   Hold, fast corner     +15.0 ps (S5)                               +16.7 ps (S10)
+   Clock insertion,      279, 212, 177 ps (S5)                       261, 199, 165 ps (S10)
    ``clk`` (slow,
    typical, fast)
-   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      134.1 mW, 65.3 mW in the memories (S8's
-                                                                     workload, the project's IR report)
-   IR drop (est.)        1.33% (S5)                                  VDD 1.80%, VSS 2.39% over the 2% limit
-                                                                     (S8's workload, the project's IR report)
+   Clock insertion,      151, 110, 88 ps (S5)                        119, 87, 70 ps (S10)
+   ``hclk``
+   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      133.7 mW, 65.3 mW in the memories (S10,
+                                                                     the sign-off command's power check)
+   IR drop (est.)        1.33% (S5)                                  1.51% by the sign-off command (S10);
+                                                                     VDD 1.80%, VSS 1.69% by the project's
+                                                                     report on the same power
    Batch figure          716 (``uneven``), 811 (``adverse``)         563 (``uneven``), 564 (``adverse``)
-   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF FAIL (S8): 25 checks pass, the
-                                                                     gate-level simulation failed on the
-                                                                     bench's own count of box-copy reads
-                                                                     before reset, and power and IR are open
+   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF PASS (S10)
    ====================  ==========================================  ==========================================
 
 The timing views of the derivative are written as the block's, one mode and
 corner a session, from the same constraints. Its memory power rests on the
-same 1.5 mW a memory beyond its Liberty power, for 16 memories, so the
-difference in memory power is an estimate as well. The sign-off command's
-power and IR checks stop on the locked limits' power entry for the block's
-box stores, which the derivative does not have, so the derivative's power
-and drop come from the project's IR report on the workload's instance power
-that the command wrote. The drop is over the limit on 15 nodes of the first
-row of cells above bank 3's box copy, where no core strap crossed the row's
-``VSS`` rail (``signoff/pending``, tsu_b:ir).
+same 1.5 mW a memory beyond its Liberty power that its locked limits give,
+for 16 memories, so the difference in memory power is an estimate as well.
+The drop is highest at bank 3's box copy in both reports, and the project's
+report, with the flow's layer resistances, reads more than the command's.
+
+.. table:: Port budgets of Stolzite-TSU-B in the ``func`` mode (views of P22, as in S10)
+
+   =====================================  ========  ======  ========================  =======================
+   Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
+   =====================================  ========  ======  ========================  =======================
+   vertex stream inputs                   ``clk``   270 ps  78.2 ps                   22.3 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  92.5 ps                   76.4 ps
+   ``m_rec_tready``                       ``clk``   310 ps  46.8 ps                   36.5 ps
+   record stream outputs                  ``clk``   310 ps  69.8 ps                   38.0 ps
+   ``m_bin_tready``                       ``clk``   240 ps  73.1 ps                   102.2 ps
+   bin-list stream outputs                ``clk``   240 ps  103.1 ps                  60.1 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  574.7 ps                  15.1 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  1,007.5 ps                18.9 ps
+   ``scan_in[15:0]``                      ``clk``   203 ps  205.0 ps                  24.5 ps
+   ``scan_out[15:0]``                     ``clk``   203 ps  184.1 ps                  36.3 ps
+   ``scan_in[16]``                        ``hclk``  750 ps  1,416.6 ps                20.0 ps
+   ``scan_out[16]``                       ``hclk``  750 ps  1,468.9 ps                18.7 ps
+   =====================================  ========  ======  ========================  =======================
+
+These slacks are the views' own, without an input driver. The derivative's
+layout repairs hold on input paths under that same condition (run P22), so
+no input group reads less than 15.1 ps at the fast corner, more than the 4
+to 6 ps of hold margin that the block asks the chip to keep at its vertex
+inputs.
 
 Open items
 ==========
