@@ -73,6 +73,10 @@ is not a figure of that stage.
                                           extracted
    P22    8fe1f22 (TSU-B)     GDS         +20.0,     0         +15.3   none        0          not read      P22
                                           extracted
+   S10    da64eeb, run P22    sign-off,   +25.7      0         +16.7   sign-off    sign-off   24,890        S10
+          (TSU-B, 1.3)        release                                  passed      passed
+   S11    0a898c2, run P22    release     +25.7      0         +16.7   sign-off    sign-off   24,890        S10
+          (TSU-B, 1.3)        bars                                     passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter

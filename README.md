@@ -20,19 +20,21 @@ requirements' two 256x32 box stores and 14 memories (it has 16), so it is
 offered to the chip team as a memory option of the design (DB-4), and the
 block stays the requirements' design.
 
-| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P20) |
+| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P22) |
 | --- | --- |
-| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P20](doc/layout_b.png) |
+| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P22](doc/layout_b.png) |
 
 Both configurations are routed and streamed to GDS, each built from a clean
 checkout and put through the whole sign-off.
 
-* **Stolzite-TSU-B, release 1.2, is not signed off.** Its release run S8
-  (`runs/s8-release-1.2.rst`) on the layout of run P20 gives SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open.
+* **Stolzite-TSU-B, release 1.3, is signed off.** Its release run S10
+  (`runs/s10-release-1.3.rst`) on the layout of run P22 gives SIGNOFF PASS
+  on the derivative's own locked limits: 28 checks pass and 6 have nothing
+  to judge. The release bars (run S11, `signoff run signoff/tsu_b.toml --release`) pass on the same layout: SIGNOFF PASS, 29 checks, the record check among them. A further DRC draw (`--seed 2`) passed too; the two draws cover 192 of the die's 551 windows.
 * **Stolzite-TSU, release 1.1, is not signed off.** Its release run S5
   gives SIGNOFF OPEN: 27 checks pass, and the goals check is open on the batch
   figure of uneven replay orders (AR-1), which `signoff/pending` lists with
-  its figure and cause. Release 1.2 leaves the block as released: its
+  its figure and cause. Releases 1.2 and 1.3 leave the block as released: its
   present RTL is proved equal to the synthesized netlist of release 1.1
   (`make base-equivalence`).
 
@@ -46,9 +48,22 @@ derivative (specification, section RTL freeze).
 | 1.0 | e1f5157 | S4 (`runs/s4-release-1.0.rst`) | P17 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 743 cycles against 620) |
 | 1.1 | 12cf7df | S5 (`runs/s5-release-1.1.rst`) | P18 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620) |
 | 1.2 | 7c9a850 | S8 (`runs/s8-release-1.2.rst`) | P20 (Stolzite-TSU-B) | SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open; the block's 1.1 package unchanged |
+| 1.3 | da64eeb | S10 (`runs/s10-release-1.3.rst`), release bars S11 | P22 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars (S11): SIGNOFF PASS, 29 checks passed; the block's 1.1 package unchanged |
 
 Each release rebuilds from its commit with `make release` (`make release
-CONFIG=tsu_b` for 1.2). Release 1.2 adds the derivative:
+CONFIG=tsu_b` for 1.2 and 1.3). Release 1.3 signs off the derivative:
+
+* Stolzite-TSU-B has its own locked limits, which give power only for its
+  own memories and hold the two batch goals that it exists to meet; the
+  command's power and IR checks now run on it and pass.
+* The eco stage of the derivative repairs hold on input paths as the
+  hand-off views time them, without the inputs' driving cell, and its hold
+  margin is 5 ps again: it adds 175 cells where release 1.2's 15 ps margin
+  added 2,457 (run P22).
+* A dry run (`make -n`) of the sign-off, the release or CI runs nothing;
+  `make dry-run-check` shows it in CI.
+
+Release 1.2 added the derivative:
 
 * Each binning bank holds its own copy of the boxes of both batches and reads
   it alone, one word of four boxes a cycle, into a 20-box queue, so a bank
@@ -69,21 +84,28 @@ CONFIG=tsu_b` for 1.2). Release 1.2 adds the derivative:
 | Release bars | not run: the command's power and IR checks stop on the locked limits' power entry for the block's box stores, which the derivative does not have (`tsu_b:power`, `tsu_b:ir` in `signoff/pending`), and the bars fail on any open item |
 | Hand-off | `build/tsu_b/handoff/tsu-1.2.tar.gz`, built by `make handoff` on commit 6031371 from S8's views (the S8 record lists its checksums): the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte, with a `RELEASE` file and SHA-256 checksums |
 
+| Item | Release 1.3 |
+| --- | --- |
+| Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of da64eeb, run S10: 157 minutes, of them 8,552 s in the sign-off command at three cores |
+| Release bars | run S11, `signoff run signoff/tsu_b.toml --release -j 3` on the same checkout and layout with S10's record committed (0a898c2): SIGNOFF PASS, 29 passed, the record check among them; 8,586 s |
+| Hand-off | `build/tsu_b/handoff/tsu-1.3.tar.gz` (SHA-256 79384dda…f17c), built by `make handoff` on commit df64e46 from S10's views: the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte (checked against its recorded checksum), with a `RELEASE` file and SHA-256 checksums |
+
 ## Targets and results
 
 Figures of the block come from its release run S5 on the layout of run P18,
-and those of the derivative from its release run S8 on the layout of run
-P20 (`runs/`).
+and those of the derivative from its release run S10 on the layout of run
+P22 (`runs/`). Stolzite-TSU-B is signed off; the block is not (AR-1).
 
-| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.2, S8) |
+| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.3, S10) |
 | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF PASS |
 | Memories | 14, with two 256x32 box stores | 14 | 16, no 256x32 box store (DB-4) |
-| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +26.2 ps |
-| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +18.2 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn) |
-| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.243 ns (slow), worst load 9.9 fF |
-| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 26.3 ps (project, P20), 24.0 ps (sign-off) |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +97.3 ps, select +37.2 ps (P20) |
+| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +25.7 ps |
+| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +16.7 ps |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) |
+| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.249 ns (slow), worst load 10.65 fF |
+| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 25.2 ps (project), 22.6 ps (sign-off) |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +72.7 ps, select at least +54.0 ps (bank 3 +64.0 ps) |
 | Batch figure, standard orders | at most 620 cycles | 577 | 564 |
 | Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 563 (`uneven`), 564 (`adverse`, the derivative's own worst orders) |
 | Batch figure behind a long bin list (AR-2) | within the read-out allowance | 631 and 642 against 720 and 716 | 642 (`readout`) |
@@ -95,9 +117,9 @@ P20 (`runs/`).
 | Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 233 |
 | Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Static IR drop | at most 2% per rail | 1.33% | VDD 1.80%, VSS 2.39% by the project's report on S8's workload: open (`tsu_b:ir`); 1.69% on P21, not signed off |
-| Power | reported | 118.8 mW (estimate) | 134.1 mW, 65.3 mW of it in the memories, by the project's report (estimate) |
-| Other sign-off checks | pass | pass | pass in S8, but for gate-level simulation (bench fault, S9) and power and IR (open) |
+| Static IR drop | at most 2% per rail | 1.33% | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
+| Power | reported | 118.8 mW (estimate) | 133.7 mW, 65.3 mW of it in the memories (sign-off, estimate) |
+| Other sign-off checks | pass | pass | pass |
 
 ## Using the repository
 
@@ -115,9 +137,12 @@ against the bench runs of both, then the early sign-off checks on the
 placed designs, the project's own checks of the floorplan, scan chains, SLVT
 share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
-of the routed netlist against the RTL, and last the goals, whose outline
-figures come from the final layout. It took 34 minutes on 15 cores for
-commit f718d08, whose flow builds runs P18 and P21 (through placement).
+of the routed netlist against the RTL, then the goals, whose outline
+figures come from the final layout, and last the dry-run check of both
+configurations and its failing case. It took 29 minutes on 15 cores with an
+empty HOME for commit 0a898c2, on a clean checkout and beside the sign-off
+run S11, and its flow builds the block's layout of the present RTL and the
+derivative's through placement (P22's).
 
 `CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
 `build/tsu_b` and signs off with `signoff/tsu_b.toml`.
@@ -127,7 +152,8 @@ whole sign-off in both modes and the project's checks
 (`make signoff SIGNOFF_ARGS=--record` also writes the figures to
 `runs/signoff.csv`), and `make release` adds the hand-off package. From a
 clean checkout the release took 2 h 41 min with three cores and at most
-33.3 GB of the machine's memory (S5), and it runs outside CI.
+33.3 GB of the machine's memory for the block (S5), and 2 h 37 min and at
+most 27.5 GB for the derivative (S10); it runs outside CI.
 
 | Target | Result |
 | --- | --- |
@@ -142,7 +168,8 @@ clean checkout the release took 2 h 41 min with three cores and at most
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
 | `make release` | `make signoff`, then `make handoff` |
-| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.2.tar.gz`, which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.3.tar.gz` (`tsu-1.2` before it), which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
+| `make dry-run-check` | a dry run of the sign-off, the release and CI with the sign-off command replaced by a marker: it fails if anything runs or any file under the build folder changes (`make dry-run-check-fails` shows it failing on the sign-off recipe of release 1.2) |
 | `make picture` | `doc/layout.png` from the final layout (`doc/layout_b.png` for the derivative) |
 | `make base-equivalence` | release 1.1's synthesized netlist rebuilt from its commit, its hash checked, and the block's present RTL proved equal to it |
 
@@ -192,9 +219,12 @@ inputs changes.
   bars of the sign-off command were not applied to it.
 * Stolzite-TSU-B departs from the requirements' memories (16 instead of 14,
   no 256x32 box store) and is offered as a memory option that the chip team
-  must accept (DB-4, DB-5). It has no open item of its own in
-  `signoff/pending`; `tsu_b:power` and `tsu_b:ir` stand for it. The locked limits give power for the block's box stores, which stops the command's power and IR checks on the derivative, and the project's IR report gives VSS 2.39% on P20, over the 2% limit, in the first row of cells above bank 3's box copy. Run P21 draws the grid to the memories' ends (VSS 1.69%) and has not had a whole sign-off run.
+  must accept (DB-4, DB-5). It has no open item in `signoff/pending`: its own
+  locked limits give power for its own memories, and release run S10 passed
+  every check on them. DRC has been judged on 192 of the die's 551 windows (S10 and a draw with `--seed 2`, `runs/drc-windows-1.3.tsv`); the other 359 were not drawn.
 
 Figures in this README come from the release runs S5 on commit 12cf7df
-(release 1.1) and S8 on commit 7c9a850 (release 1.2), and from the layout
-runs P18 and P20. The commits after 7c9a850 add the derivative's integration notes and records, the bench fix of S9 and the grid of run P21.
+(release 1.1) and S10 on commit da64eeb (release 1.3), and from the layout
+runs P18 and P22. The commits after da64eeb add S10's recorded figures, the
+records of release 1.3, the integration notes' figures of S10 and this
+README.
