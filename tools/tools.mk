@@ -25,6 +25,8 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS='$
 # layout: the flow's scripts run on laypnr, which takes OpenROAD's commands
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# options of laypnr's own for the layout scripts' repairs
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(PNR))
 
 # simulation of the rtl bench
