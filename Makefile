@@ -130,7 +130,7 @@ STAMPS = $(FLOW_DIR)/stamps
 ORFS = $(SUBMAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOLS)
 FLOW_SETTINGS = flow/config.mk flow/cells.mk flow/outline.mk flow/scripts/layers.tcl flow/scripts/export.tcl \
-  tools/tools.mk $(SDC_FILES)
+  tools/tools.mk tools/pnr_hooks.tcl $(SDC_FILES)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,plan.tcl io_pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,pre_place.tcl scan_stitch.tcl control_nets.tcl control_trees.tcl post_place.tcl)
 ROUTE_SCRIPTS = flow/scripts/pre_route.tcl
@@ -196,7 +196,9 @@ ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrica
 # since a scan input path measured 8 ps less there than in this stage (run P19); the block's eco stage of
 # release 1.1 keeps the driver on both sides (run P22)
 ECO_INPUT_HOLD = $(if $(filter tsu_b,$(CONFIG)), INPUT_HOLD=views)
-ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5$(ECO_INPUT_HOLD)
+# and its hold repair pads no end that meets the margin, as before routing (flow/config.mk)
+ECO_HOLD_REPAIR = $(if $(filter tsu_b,$(CONFIG)), HOLD_REPAIR_MISSED_ONLY=1)
+ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5$(ECO_INPUT_HOLD)$(ECO_HOLD_REPAIR)
 ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
 ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \
   $(MACRO_LIB_COPIES)

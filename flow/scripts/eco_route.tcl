@@ -7,6 +7,8 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
+# the repair's own options (tools/pnr_hooks.tcl)
+source $::env(PNR_HOOKS)
 
 # the hand-off views are written without the inputs' driving cell (the chip's timing supplies it), so an
 # input path reaches its first register earlier there than under the driver, and its hold is less. With
@@ -179,7 +181,7 @@ for {set round 0} {$round < 3} {incr round} {
       if {$check eq "max"} {
         repair_timing -setup -setup_margin $margin -skip_cell_moves
       } else {
-        repair_timing -hold -hold_margin $margin -skip_cell_moves
+        repair_timing -hold -hold_margin $margin -skip_cell_moves {*}[tsu_repair_options]
       }
     }
   }

@@ -11,7 +11,9 @@ while {[repair_skew $round $::env(CTS_SKEW_TARGET_PS)]} {
   estimate_parasitics -placement
   incr round
 }
-repair_timing_helper
+# the repair's own options (tools/pnr_hooks.tcl) follow the flow's margins
+source $::env(PNR_HOOKS)
+repair_timing_helper {*}[tsu_repair_options]
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 
