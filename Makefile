@@ -197,7 +197,9 @@ ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrica
 # release 1.1 keeps the driver on both sides (run P22)
 ECO_INPUT_HOLD = $(if $(filter tsu_b,$(CONFIG)), INPUT_HOLD=views)
 # and its hold repair pads no end that meets the margin, as before routing (flow/config.mk)
-ECO_HOLD_REPAIR = $(if $(filter tsu_b,$(CONFIG)), HOLD_REPAIR_MISSED_ONLY=1)
+# and, with that, it keeps 11 ps of hold on input paths beyond the margin, so that no input group reads less
+# than the 15.1 ps of release 1.3, which the integration notes set against flat timing's 4 to 6 ps
+ECO_HOLD_REPAIR = $(if $(filter tsu_b,$(CONFIG)), HOLD_REPAIR_MISSED_ONLY=1 INPUT_HOLD_KEPT_PS=11)
 ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5$(ECO_INPUT_HOLD)$(ECO_HOLD_REPAIR)
 ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
 ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \

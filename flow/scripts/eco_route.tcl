@@ -16,6 +16,29 @@ source $::env(PNR_HOOKS)
 # no clock port, as in the views: setup and the slew limits keep the data inputs' driver, and hold sees the
 # input paths as the views do
 set input_hold [expr {[info exists ::env(INPUT_HOLD)] ? $::env(INPUT_HOLD) : "driver"}]
+# INPUT_HOLD_KEPT_PS: the input ports' early delays are read this much earlier, so that every repair and
+# figure of this stage keeps that much hold on the input paths beyond its margin, for the chip's own
+# timing; the figures of inputs' hold below are given against the constraints as written
+set ::input_hold_kept [expr {[info exists ::env(INPUT_HOLD_KEPT_PS)] ? $::env(INPUT_HOLD_KEPT_PS) : 0.0}]
+if {$::input_hold_kept < 0} {
+  error "eco: INPUT_HOLD_KEPT_PS is $::input_hold_kept, not 0 or more"
+}
+set ::early_inputs 0
+if {$::input_hold_kept > 0} {
+  rename set_input_delay set_input_delay_as_written
+  proc set_input_delay {args} {
+    set at [lsearch -exact $args -min]
+    if {$at >= 0} {
+      set value [lindex $args end-1]
+      if {![string is double -strict $value]} {
+        error "eco: an early input delay without a plain value: $args"
+      }
+      set args [lreplace $args end-1 end-1 [expr {$value - $::input_hold_kept}]]
+      incr ::early_inputs [llength [lindex $args end]]
+    }
+    set_input_delay_as_written {*}$args
+  }
+}
 if {$input_hold eq "views"} {
   rename set_driving_cell set_driving_cell_both
   proc set_driving_cell {args} {
@@ -44,6 +67,15 @@ if {$input_hold eq "views"} {
   read_sdc $::env(SDC)
 } else {
   error "eco: INPUT_HOLD is views or driver, not $input_hold"
+}
+if {$::input_hold_kept > 0} {
+  rename set_input_delay {}
+  rename set_input_delay_as_written set_input_delay
+  if {$::early_inputs == 0} {
+    error "eco: INPUT_HOLD_KEPT_PS is $::input_hold_kept, but the constraints set no early input delay"
+  }
+  puts [format "eco: input hold kept %.1f ps beyond the margin: early delays of %d input port settings read that much earlier" \
+    $::input_hold_kept $::early_inputs]
 }
 source $::env(LAYER_RC)
 source [file join [file dirname [info script]] control_nets.tcl]
@@ -93,14 +125,14 @@ proc misses {} {
   return [expr {$slews + $loads > 0 || $setup < $::env(SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)}]
 }
 
-# worst hold of the paths that start at an input port
+# worst hold of the paths that start at an input port, against the constraints as written
 proc input_hold {corner} {
   set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     error "eco: no hold path from an input at the $corner corner"
   }
   set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  return [list [expr {[get_property $path slack] + $::input_hold_kept}] [get_full_name [get_property $path startpoint]]]
 }
 
 proc report_state {label} {
