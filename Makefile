@@ -296,6 +296,39 @@ ir-report:
 	  $(PNR_RUN) flow/scripts/ir_report.tcl > $(BUILD)/views_ir.log 2>&1 || { tail -20 $(BUILD)/views_ir.log; exit 1; }
 	cat $(REPORTS_DIR)/ir.txt
 
+# hold-repair cells by the endpoints that they protect and the stage that added them, and those endpoints'
+# hold with and without them, one corner a session (run P23); the tables go to hold-breakdown/tables.rst
+HOLD_BREAKDOWN = $(BUILD)/hold-breakdown
+HOLD_TIMING = SDC=$(FUNC_SDC) LAYER_RC=flow/scripts/layers.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  ODB=$(RESULTS)/5_route.odb LOGIC_SAMPLE=300
+.PHONY: hold-breakdown power-breakdown
+hold-breakdown: routed-timing
+	rm -rf $(HOLD_BREAKDOWN)
+	mkdir -p $(HOLD_BREAKDOWN)
+	for stage in cts:4_1_cts grt:5_1_grt eco:5_route; do \
+	  name=names_$${stage%%:*}; \
+	  ODB=$(RESULTS)/$${stage#*:}.odb OUT=$(HOLD_BREAKDOWN)/$$name.tsv NAMES_ONLY=1 \
+	    $(PNR_RUN) flow/scripts/hold_breakdown.tcl > $(HOLD_BREAKDOWN)/$$name.log 2>&1 \
+	    || { tail -5 $(HOLD_BREAKDOWN)/$$name.log; exit 1; }; \
+	done
+	for run in ext_fast ext_slow est_fast est_fast_none est_slow_none; do \
+	  corner=$${run#*_}; corner=$${corner%_none}; \
+	  libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+	  spef=; [ $${run%%_*} = ext ] && spef=$(BUILD)/routed_$$corner.spef; \
+	  remove=0; [ $${run%_none} != $$run ] && remove=1; \
+	  $(HOLD_TIMING) LIBS="$$libs" CORNER_NAME=$$corner SPEF="$$spef" REMOVE_HOLD=$$remove OUT=$(HOLD_BREAKDOWN)/$$run.tsv \
+	    $(PNR_RUN) flow/scripts/hold_breakdown.tcl > $(HOLD_BREAKDOWN)/$$run.log 2>&1 \
+	    || { tail -5 $(HOLD_BREAKDOWN)/$$run.log; exit 1; }; \
+	  grep '^hold_breakdown' $(HOLD_BREAKDOWN)/$$run.log; \
+	done
+	python3 scripts/hold_table.py $(HOLD_BREAKDOWN) > $(HOLD_BREAKDOWN)/tables.rst
+	cat $(HOLD_BREAKDOWN)/tables.rst
+
+# the workload power of a sign-off run by group, kind and threshold voltage
+POWER_RUN ?= $(BUILD)/signoff-full
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
 $(PINS_FILE): $(STAMPS)/final.done flow/scripts/pins.tcl
 	ODB=$(RESULTS)/6_final.odb PINS=$@ $(PNR_RUN) flow/scripts/pins.tcl > $(BUILD)/pins.log 2>&1
 
@@ -323,7 +356,7 @@ pin-order-fails: $(PINS_FILE)
 # works from, the open items, and checksums with the version and commit. Release 1.3 (1.2 before it) carries
 # the derivative's views beside the package of release 1.1, which it checks against the checksum that release
 # recorded.
-RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.3,1.1)
+RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.4,1.1)
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
 HANDOFF_CONTENT = $(HANDOFF_DIR)$(if $(filter tsu_b,$(CONFIG)),/tsu_b)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending

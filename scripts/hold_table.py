@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Tables of a layout's hold-repair cells, from the tables that flow/scripts/hold_breakdown.tcl writes.
 
-    hold_table.py FOLDER
+    hold_table.py FOLDER [LABEL]
 
 FOLDER holds names_cts.tsv, names_grt.tsv and names_eco.tsv (NAMES_ONLY=1 on the databases after the clock
 tree, after global routing and after the eco stage), and ext_fast.tsv, ext_slow.tsv (extracted wires, hold
@@ -60,9 +60,10 @@ def table(title, header, rows):
 
 
 def main(argv):
-    if len(argv) != 2:
+    if len(argv) not in (2, 3):
         raise SystemExit(__doc__)
     folder = Path(argv[1])
+    label = argv[2] if len(argv) == 3 else folder.name
     names = {}
     for stage, _ in STAGES:
         names[stage] = read(folder / f"names_{stage}.tsv", ["cell", "master", "endpoints", "classes"])
@@ -84,7 +85,7 @@ def main(argv):
     totals = [sum(by_stage[stage] for by_stage in counts.values()) for stage, _ in STAGES]
     rows.append(["all"] + [f"{t:,}" for t in totals] + [f"{sum(totals):,}"])
     print(table(f"Hold cells of the final database by the endpoints that they protect and the stage that "
-                f"added them ({folder.name})",
+                f"added them ({label})",
                 ["endpoints"] + [label for _, label in STAGES] + ["all"], rows))
     print("Cells by master: " + ", ".join(f"{master} {count:,}" for master, count in masters.most_common()) + ".\n")
 
@@ -120,7 +121,7 @@ def main(argv):
                      sum(1 for v in fast_none if v < 0), sum(1 for v in slow_none if v < 0),
                      quantiles(values("est_fast", members)), quantiles(extracted), quantiles(chain),
                      quantiles([e - c for e, c in zip(extracted, chain)])])
-    print(table(f"Endpoints behind hold cells: hold in ps, 10th / 50th / 90th percentile ({folder.name})",
+    print(table(f"Endpoints behind hold cells: hold in ps, 10th / 50th / 90th percentile ({label})",
                 ["endpoints", "count", "cells", "fast, estimate without", "slow, estimate without",
                  "fast < 0", "slow < 0", "fast, estimate with", "fast, extracted with", "chain, extracted",
                  "fast, extracted less chain"], rows))

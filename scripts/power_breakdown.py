@@ -14,7 +14,7 @@ memories' stated power (power.macro_mw of the limits), which the table leaves ou
 Prints reStructuredText tables in mW. Fails on a missing file, a row it cannot read, a cell of no known
 threshold voltage, or a report without the power check's figures.
 
-    power_breakdown.py SIGNOFF_RUN_FOLDER
+    power_breakdown.py SIGNOFF_RUN_FOLDER [LABEL]
 """
 import csv
 import json
@@ -51,16 +51,17 @@ def flavour_of(cell):
 def table(title, header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
-    lines = [title, "", rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)), rule]
-    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)) for row in rows]
-    lines += [rule, ""]
-    return "\n".join(lines)
+    body = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)), rule]
+    body += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)) for row in rows]
+    body += [rule]
+    return "\n".join([f".. table:: {title}", ""] + ["   " + line.rstrip() for line in body] + [""])
 
 
 def main(argv):
-    if len(argv) != 2:
+    if len(argv) not in (2, 3):
         raise SystemExit(__doc__)
     run = Path(argv[1])
+    label = argv[2] if len(argv) == 3 else str(run)
     instances = run / "power" / "instances.tsv"
     report = run / "report.json"
     for path in (instances, report):
@@ -114,7 +115,7 @@ def main(argv):
     sums = [sum(values[i] for values in by_group.values()) for i in range(4)]
     rows.append(["total", f"{sums[0]:,}", f"{sums[1]:.2f}", f"{sums[2]:.2f}", f"{sums[3]:.2f}",
                  f"{stated_mw:.2f}", f"{figures['power_mw']:.2f}", "100.0"])
-    print(table(f"Workload power by group ({run}, mW)",
+    print(table(f"Workload power by group ({label}, mW)",
                 ["group", "cells", "internal", "switching", "leakage", "stated", "total", "%"], rows))
     rows = []
     for flavour in ("LVT", "RVT", "SLVT", "memory"):
@@ -123,7 +124,7 @@ def main(argv):
         cells, internal, switching, leakage = by_flavour[flavour]
         rows.append([flavour, f"{cells:,}", f"{internal:.2f}", f"{switching:.2f}", f"{leakage:.3f}",
                      f"{internal + switching + leakage:.2f}"])
-    print(table(f"Workload power by threshold voltage ({run}, mW, memories' stated power left out)",
+    print(table(f"Workload power by threshold voltage ({label}, mW, memories' stated power left out)",
                 ["flavour", "cells", "internal", "switching", "leakage", "total"], rows))
 
 
