@@ -77,6 +77,20 @@ is not a figure of that stage.
           (TSU-B, 1.3)        release                                  passed      passed
    S11    0a898c2, run P22    release     +25.7      0         +16.7   sign-off    sign-off   24,890        S10
           (TSU-B, 1.3)        bars                                     passed      passed
+   P23    9b4fd11 with a      GDS         +20.3,     0         +10.5   not read    0          not read      P23
+          hold margin of 11               extracted
+          ps (TSU-B, trial)
+   P24    cfa976f (TSU-B)     GDS         +26.1,     0         +5.1    not read    0          not read      P23
+                                          extracted
+   P25    cfa976f with power  GDS         +5.7,      0         +5.1    not read    not read   not read      P23
+          recovery (TSU-B,                extracted
+          trial)
+   P26    c0a7abe (TSU-B)     GDS         +26.2,     0         +5.1    24 tracks,  0          not read      P23
+                                          extracted                    0 edges
+                                                                       short
+   P27    c0a7abe with an     GDS         +17.2,     0         +5.1    not read    not read   not read      P23
+          LVT clock tree                  extracted
+          (TSU-B, trial)
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
