@@ -310,8 +310,9 @@ must accept its 16 memories in place of the requirements' 14, with no
 256x32 box store, before it replaces the block. Its pins, outline,
 abstract's outline, supplies, clocks, resets, port budgets, registers and
 scan chains are those of the block, and this manual holds for it except as
-below. Its figures come from its layout, run P22, and its release run S10,
-which gave SIGNOFF PASS on the derivative's own locked limits (``runs/``).
+below. Its figures come from its layout, run P26, and its release run S12
+(release 1.4), which gave SIGNOFF PASS on the derivative's own locked limits
+(``runs/``).
 
 .. table:: What differs for the chip
 
@@ -323,23 +324,23 @@ which gave SIGNOFF PASS on the derivative's own locked limits (``runs/``).
                          ``fakeregfile_128x64`` (bin lists)          ``fakeregfile_128x64`` (box copies,
                                                                      ``g_bank[b].u_bank.g_copy.u_copy.u_store``)
    Memory area           9,174 um2                                   9,595 um2
-   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.3`` package,
+   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.4`` package,
                                                                      ``build/tsu_b/flow/export``; the same file
                                                                      names and top module ``tsu``
-   Setup, slow corner    +24.4 ps (S5)                               +25.7 ps (S10)
-   Hold, fast corner     +15.0 ps (S5)                               +16.7 ps (S10)
-   Clock insertion,      279, 212, 177 ps (S5)                       261, 199, 165 ps (S10)
+   Setup, slow corner    +24.4 ps (S5)                               +32.2 ps (S12)
+   Hold, fast corner     +15.0 ps (S5)                               +3.9 ps (S12), at a box copy's data pin
+   Clock insertion,      279, 212, 177 ps (S5)                       261, 199, 165 ps (S12)
    ``clk`` (slow,
    typical, fast)
-   Clock insertion,      151, 110, 88 ps (S5)                        119, 87, 70 ps (S10)
+   Clock insertion,      151, 110, 88 ps (S5)                        118, 86, 69 ps (S12)
    ``hclk``
-   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      133.7 mW, 65.3 mW in the memories (S10,
+   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      131.9 mW, 65.3 mW in the memories (S12,
                                                                      the sign-off command's power check)
-   IR drop (est.)        1.33% (S5)                                  1.51% by the sign-off command (S10);
+   IR drop (est.)        1.33% (S5)                                  1.51% by the sign-off command (S12);
                                                                      VDD 1.80%, VSS 1.69% by the project's
                                                                      report on the same power
    Batch figure          716 (``uneven``), 811 (``adverse``)         563 (``uneven``), 564 (``adverse``)
-   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF PASS (S10)
+   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF PASS (S12)
    ====================  ==========================================  ==========================================
 
 The timing views of the derivative are written as the block's, one mode and
@@ -349,30 +350,34 @@ for 16 memories, so the difference in memory power is an estimate as well.
 The drop is highest at bank 3's box copy in both reports, and the project's
 report, with the flow's layer resistances, reads more than the command's.
 
-.. table:: Port budgets of Stolzite-TSU-B in the ``func`` mode (views of P22, as in S10)
+.. table:: Port budgets of Stolzite-TSU-B in the ``func`` mode (views of P26, as in S12)
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
    =====================================  ========  ======  ========================  =======================
-   vertex stream inputs                   ``clk``   270 ps  78.2 ps                   22.3 ps
-   ``s_vtx_tready``                       ``clk``   270 ps  92.5 ps                   76.4 ps
-   ``m_rec_tready``                       ``clk``   310 ps  46.8 ps                   36.5 ps
-   record stream outputs                  ``clk``   310 ps  69.8 ps                   38.0 ps
-   ``m_bin_tready``                       ``clk``   240 ps  73.1 ps                   102.2 ps
-   bin-list stream outputs                ``clk``   240 ps  103.1 ps                  60.1 ps
-   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  574.7 ps                  15.1 ps
-   AHB-Lite outputs                       ``hclk``  1.1 ns  1,007.5 ps                18.9 ps
-   ``scan_in[15:0]``                      ``clk``   203 ps  205.0 ps                  24.5 ps
-   ``scan_out[15:0]``                     ``clk``   203 ps  184.1 ps                  36.3 ps
-   ``scan_in[16]``                        ``hclk``  750 ps  1,416.6 ps                20.0 ps
-   ``scan_out[16]``                       ``hclk``  750 ps  1,468.9 ps                18.7 ps
+   vertex stream inputs                   ``clk``   270 ps  81.5 ps                   17.5 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  96.3 ps                   74.6 ps
+   ``m_rec_tready``                       ``clk``   310 ps  53.7 ps                   19.3 ps
+   record stream outputs                  ``clk``   310 ps  78.4 ps                   35.5 ps
+   ``m_bin_tready``                       ``clk``   240 ps  64.4 ps                   103.4 ps
+   bin-list stream outputs                ``clk``   240 ps  115.8 ps                  58.8 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  605.0 ps                  16.6 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  1,024.7 ps                14.1 ps
+   ``scan_in[15:0]``                      ``clk``   203 ps  209.1 ps                  21.1 ps
+   ``scan_out[15:0]``                     ``clk``   203 ps  176.4 ps                  36.6 ps
+   ``scan_in[16]``                        ``hclk``  750 ps  1,414.1 ps                22.2 ps
+   ``scan_out[16]``                       ``hclk``  750 ps  1,465.8 ps                20.3 ps
    =====================================  ========  ======  ========================  =======================
 
 These slacks are the views' own, without an input driver. The derivative's
-layout repairs hold on input paths under that same condition (run P22), so
-no input group reads less than 15.1 ps at the fast corner, more than the 4
-to 6 ps of hold margin that the block asks the chip to keep at its vertex
-inputs.
+layout repairs hold on input paths under that same condition (run P22) and
+keeps 11 ps beyond its 5 ps margin on them (run P26), so no input group
+reads less than 16.6 ps at the fast corner, more than the 4 to 6 ps of hold
+margin that the block asks the chip to keep at its vertex inputs. Release
+1.4 takes hold cells that only padded paths out of the layout: inside the
+block the worst fast hold is +3.9 ps (S12), where release 1.3 had +16.7 ps,
+and among the outputs the AHB-Lite group fell from 18.9 to 14.1 ps; the
+release 1.3 figures are in its record (``runs/s10-release-1.3.rst``).
 
 Open items
 ==========
@@ -385,6 +390,9 @@ S5 they are:
   that keeps S5 from passing.
 * Cell count. 144,453 synthesized cells at two lanes against the planned
   80,000.
+* Stolzite-TSU-B's power. 131.9 mW by the sign-off command's power check
+  (S12) against the 130.0 mW that release 1.4 set itself; the locked limits
+  hold no power limit, and the figure passes them.
 
 A batch two or three behind a batch of more than 256 bin-list words may take
 longer than 620 cycles by those words beyond 256, since the read-out sends

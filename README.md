@@ -20,21 +20,27 @@ requirements' two 256x32 box stores and 14 memories (it has 16), so it is
 offered to the chip team as a memory option of the design (DB-4), and the
 block stays the requirements' design.
 
-| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P22) |
+| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P26) |
 | --- | --- |
-| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P22](doc/layout_b.png) |
+| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P26](doc/layout_b.png) |
 
 Both configurations are routed and streamed to GDS, each built from a clean
 checkout and put through the whole sign-off.
 
-* **Stolzite-TSU-B, release 1.3, is signed off.** Its release run S10
-  (`runs/s10-release-1.3.rst`) on the layout of run P22 gives SIGNOFF PASS
+* **Stolzite-TSU-B, release 1.4, is signed off.** Its release run S12
+  (`runs/s12-release-1.4.rst`) on the layout of run P26 gives SIGNOFF PASS
   on the derivative's own locked limits: 28 checks pass and 6 have nothing
-  to judge. The release bars (run S11, `signoff run signoff/tsu_b.toml --release`) pass on the same layout: SIGNOFF PASS, 29 checks, the record check among them. A further DRC draw (`--seed 2`) passed too; the two draws cover 192 of the die's 551 windows.
+  to judge. Release 1.4 has 3,236 hold-repair cells where 1.3 had 18,070,
+  0.34 mW of them where 1.3's drew 2.19, and 1,177 um2 less cell area
+  (`runs/p23-derivative-hold-and-power.rst`). Its power, 131.91 mW, misses
+  the release's own target of 130.0 mW, which stays open in
+  `signoff/pending`. The release bars (`signoff run signoff/tsu_b.toml
+  --release`) have not yet been applied to release 1.4; release 1.3 passed
+  them (run S11).
 * **Stolzite-TSU, release 1.1, is not signed off.** Its release run S5
   gives SIGNOFF OPEN: 27 checks pass, and the goals check is open on the batch
   figure of uneven replay orders (AR-1), which `signoff/pending` lists with
-  its figure and cause. Releases 1.2 and 1.3 leave the block as released: its
+  its figure and cause. Releases 1.2 to 1.4 leave the block as released: its
   present RTL is proved equal to the synthesized netlist of release 1.1
   (`make base-equivalence`).
 
@@ -49,9 +55,28 @@ derivative (specification, section RTL freeze).
 | 1.1 | 12cf7df | S5 (`runs/s5-release-1.1.rst`) | P18 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620) |
 | 1.2 | 7c9a850 | S8 (`runs/s8-release-1.2.rst`) | P20 (Stolzite-TSU-B) | SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open; the block's 1.1 package unchanged |
 | 1.3 | da64eeb | S10 (`runs/s10-release-1.3.rst`), release bars S11 | P22 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars (S11): SIGNOFF PASS, 29 checks passed; the block's 1.1 package unchanged |
+| 1.4 | 77abede | S12 (`runs/s12-release-1.4.rst`) | P26 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars not yet run; power target of 130.0 mW open (131.91 mW); the block's 1.1 package unchanged |
 
 Each release rebuilds from its commit with `make release` (`make release
-CONFIG=tsu_b` for 1.2 and 1.3). Release 1.3 signs off the derivative:
+CONFIG=tsu_b` for 1.2 to 1.4). Release 1.4 recovers area and power on the
+derivative, with the RTL unchanged (`runs/p23-derivative-hold-and-power.rst`):
+
+* The hold cells, read by the endpoints that they protect (`make
+  hold-breakdown`), were mostly on scan and register inputs that met hold
+  without them, added to clear a 20 ps margin before routing and padded
+  further by the layout tool's repair. The derivative's repairs now keep the
+  eco stage's 5 ps at every stage and pad nothing, and the eco stage keeps
+  11 ps more on input paths, so that every input group keeps at least 16 ps
+  of hold for the chip's flat timing.
+* The workload power by group, kind and threshold voltage
+  (`make power-breakdown`) puts 48.5 mW in the registers' clock pins and the
+  clock tree and 65.3 mW in the memories; power recovery on paths with slack
+  and an LVT clock tree were tried and not taken (they cost 20.4 and 9.0 ps of
+  setup, and the tree 2.5 mW more).
+* The block's settings are unchanged, and its build is identical before and
+  after the change.
+
+Release 1.3 signed off the derivative:
 
 * Stolzite-TSU-B has its own locked limits, which give power only for its
   own memories and hold the two batch goals that it exists to meet; the
@@ -84,6 +109,12 @@ Release 1.2 added the derivative:
 | Release bars | not run: the command's power and IR checks stop on the locked limits' power entry for the block's box stores, which the derivative does not have (`tsu_b:power`, `tsu_b:ir` in `signoff/pending`), and the bars fail on any open item |
 | Hand-off | `build/tsu_b/handoff/tsu-1.2.tar.gz`, built by `make handoff` on commit 6031371 from S8's views (the S8 record lists its checksums): the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte, with a `RELEASE` file and SHA-256 checksums |
 
+| Item | Release 1.4 |
+| --- | --- |
+| Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of 77abede, run S12: 188 minutes, of them 10,387 s in the sign-off command at three cores, beside trial runs |
+| Release bars | not yet run |
+| Hand-off | `build/tsu_b/handoff/tsu-1.4.tar.gz`, built by S12's `make release` from its views (its `RELEASE` file names 77abede with the record that S12 had just written as an uncommitted change); to be built again by `make handoff` on the commit that holds the record |
+
 | Item | Release 1.3 |
 | --- | --- |
 | Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of da64eeb, run S10: 157 minutes, of them 8,552 s in the sign-off command at three cores |
@@ -93,33 +124,38 @@ Release 1.2 added the derivative:
 ## Targets and results
 
 Figures of the block come from its release run S5 on the layout of run P18,
-and those of the derivative from its release run S10 on the layout of run
-P22 (`runs/`). Stolzite-TSU-B is signed off; the block is not (AR-1).
+and those of the derivative from its release runs S10 (release 1.3, layout
+P22) and S12 (release 1.4, layout P26; `runs/`). Stolzite-TSU-B is signed
+off; the block is not (AR-1).
 
-| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.3, S10) |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF PASS |
-| Memories | 14, with two 256x32 box stores | 14 | 16, no 256x32 box store (DB-4) |
-| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +25.7 ps |
-| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +16.7 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) |
-| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.249 ns (slow), worst load 10.65 fF |
-| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 25.2 ps (project), 22.6 ps (sign-off) |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +72.7 ps, select at least +54.0 ps (bank 3 +64.0 ps) |
-| Batch figure, standard orders | at most 620 cycles | 577 | 564 |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 563 (`uneven`), 564 (`adverse`, the derivative's own worst orders) |
-| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 631 and 642 against 720 and 716 | 642 (`readout`) |
-| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 |
-| First bin-list word after scatter end | at most 5 cycles | 5 | 5 |
-| Clock gates close when idle | 254 or more judged | 254 of 257 | 264 of 267 |
-| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (reported) | 144,151 (reported) |
-| Outline | at most 52,738 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2, 63.5% at the floorplan |
-| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 233 |
-| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Static IR drop | at most 2% per rail | 1.33% | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
-| Power | reported | 118.8 mW (estimate) | 133.7 mW, 65.3 mW of it in the memories (sign-off, estimate) |
-| Other sign-off checks | pass | pass | pass |
+| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.3, S10) | Stolzite-TSU-B (1.4, S12) |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF PASS | SIGNOFF PASS |
+| Memories | 14, with two 256x32 box stores | 14 | 16, no 256x32 box store (DB-4) | 16, as 1.3 |
+| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +25.7 ps | setup met in both modes at all three corners, worst +32.2 ps |
+| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +16.7 ps | worst +3.9 ps (the repairs' 5 ps margin, no padding) |
+| Hold at the inputs (views, fast) | no miss | at least +10.5 ps | at least +15.1 ps | at least +16.6 ps |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) | 0 and 0 (the same 111 windows) |
+| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.249 ns (slow), worst load 10.65 fF | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
+| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 25.2 ps (project), 22.6 ps (sign-off) | 24.8 ps (project), 22.9 ps (sign-off) |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +72.7 ps, select at least +54.0 ps (bank 3 +64.0 ps) | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
+| Batch figure, standard orders | at most 620 cycles | 577 | 564 | 564 |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 563 (`uneven`), 564 (`adverse`, the derivative's own worst orders) | 563, 564 |
+| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 631 and 642 against 720 and 716 | 642 (`readout`) | 642 |
+| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 | 4.000 |
+| First bin-list word after scatter end | at most 5 cycles | 5 | 5 | 5 |
+| Clock gates close when idle | 254 or more judged | 254 of 257 | 264 of 267 | 264 of 267 |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (reported) | 144,151 (reported) | 144,151 (reported) |
+| Placed cells | reported | not read | 170,568 | 155,670 |
+| Hold-repair cells | at most 9,000 (release 1.4) | not read | 18,070 | 3,236 |
+| Placed cell area | below 24,890 um2 (release 1.4) | not read | 24,890 um2, 67.1% | 23,713 um2, 64.8% |
+| Outline | at most 52,738 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2, 63.5% at the floorplan | 52,737.5 um2, as 1.3 |
+| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 233 | as 1.3 |
+| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% | 99.92%, 99.80% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Static IR drop | at most 2% per rail | 1.33% | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
+| Power | reported; at most 130.0 mW (release 1.4) | 118.8 mW (estimate) | 133.7 mW, 65.3 mW of it in the memories (sign-off, estimate) | 131.91 mW, 65.3 mW of it in the memories (sign-off, estimate): **open** against 130.0 |
+| Other sign-off checks | pass | pass | pass | pass |
 
 ## Using the repository
 
@@ -153,7 +189,8 @@ whole sign-off in both modes and the project's checks
 `runs/signoff.csv`), and `make release` adds the hand-off package. From a
 clean checkout the release took 2 h 41 min with three cores and at most
 33.3 GB of the machine's memory for the block (S5), and 2 h 37 min and at
-most 27.5 GB for the derivative (S10); it runs outside CI.
+most 27.5 GB for the derivative (S10; S12 took 3 h 8 min beside other
+runs); it runs outside CI.
 
 | Target | Result |
 | --- | --- |
@@ -168,8 +205,10 @@ most 27.5 GB for the derivative (S10); it runs outside CI.
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
 | `make release` | `make signoff`, then `make handoff` |
-| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.3.tar.gz` (`tsu-1.2` before it), which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.4.tar.gz` (`tsu-1.2` and `tsu-1.3` before it), which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
 | `make dry-run-check` | a dry run of the sign-off, the release and CI with the sign-off command replaced by a marker: it fails if anything runs or any file under the build folder changes (`make dry-run-check-fails` shows it failing on the sign-off recipe of release 1.2) |
+| `make hold-breakdown` | the hold-repair cells of the layout by the endpoints that they protect and the stage that added them, with those endpoints' hold with and without them, estimated and extracted, at both corners (`build/tsu_b/hold-breakdown/tables.rst` for the derivative) |
+| `make power-breakdown` | the workload power of a sign-off run (`POWER_RUN`, by default the last whole run) by group, kind and threshold voltage |
 | `make picture` | `doc/layout.png` from the final layout (`doc/layout_b.png` for the derivative) |
 | `make base-equivalence` | release 1.1's synthesized netlist rebuilt from its commit, its hash checked, and the block's present RTL proved equal to it |
 
@@ -219,12 +258,23 @@ inputs changes.
   bars of the sign-off command were not applied to it.
 * Stolzite-TSU-B departs from the requirements' memories (16 instead of 14,
   no 256x32 box store) and is offered as a memory option that the chip team
-  must accept (DB-4, DB-5). It has no open item in `signoff/pending`: its own
-  locked limits give power for its own memories, and release run S10 passed
-  every check on them. DRC has been judged on 192 of the die's 551 windows (S10 and a draw with `--seed 2`, `runs/drc-windows-1.3.tsv`); the other 359 were not drawn.
+  must accept (DB-4, DB-5). Its own locked limits give power for its own
+  memories, and release runs S10 and S12 passed every check on them. DRC
+  has been judged on P22 in 192 of the die's 551 windows (S10 and a draw
+  with `--seed 2`, `runs/drc-windows-1.3.tsv`) and on P26 in S12's 111,
+  the same as S10's; the other windows were not drawn on P26.
+* Power of Stolzite-TSU-B against release 1.4's target: 131.91 mW (S12)
+  against 130.0 mW, after three attempts (`release_1_4_power_mw` in
+  `signoff/pending`, `runs/p23-derivative-hold-and-power.rst`). The
+  registers' clock pins, the clock tree and the memories, which draw 113.8
+  mW, are set by the frozen RTL's enables and clock gates; clock gating of
+  the enable registers by synthesis was not tried.
+* Release 1.4's release bars (`signoff run signoff/tsu_b.toml --release` on
+  P26) and its package on the commit that holds S12's record have not been
+  run.
 
 Figures in this README come from the release runs S5 on commit 12cf7df
-(release 1.1) and S10 on commit da64eeb (release 1.3), and from the layout
-runs P18 and P22. The commits after da64eeb add S10's recorded figures, the
-records of release 1.3, the integration notes' figures of S10 and this
-README.
+(release 1.1), S10 on commit da64eeb (release 1.3) and S12 on commit 77abede
+(release 1.4), and from the layout runs P18, P22 and P26. The commits after
+77abede add S12's recorded figures, the records of release 1.4, the
+integration notes' figures of S12 and this README.
