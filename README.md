@@ -175,10 +175,12 @@ share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, then the goals, whose outline
 figures come from the final layout, and last the dry-run check of both
-configurations and its failing case. It took 29 minutes on 15 cores with an
-empty HOME for commit 0a898c2, on a clean checkout and beside the sign-off
-run S11, and its flow builds the block's layout of the present RTL and the
-derivative's through placement (P22's).
+configurations and its failing case. It took 34 minutes on 15 cores with an
+empty HOME for commit ecd735f, on a clean checkout and beside a DRC draw of
+the sign-off command, and its flow builds the block's layout of the present
+RTL and the derivative's through placement (P26's). Two earlier starts
+beside the release run S12 were stopped by the project's memory guard
+(`runs/s12-release-1.4.rst`).
 
 `CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
 `build/tsu_b` and signs off with `signoff/tsu_b.toml`.
