@@ -156,6 +156,37 @@ its ``RELEASE`` file names 77abede "with uncommitted changes", the change
 being the record that S12 had just written. The package of the release is
 to be built again on the commit that holds this record.
 
+DRC windows
+===========
+
+A further draw ran on P26 with a seed not drawn before, in S12's checkout
+after S12 and beside CI: ``signoff run signoff/tsu_b.toml --only drc --seed
+3 -j 3 --out build/tsu_b/signoff-drc-seed3`` (62 minutes). It passed: 0
+violations on the 258 rules it judged, the GDS against the database clean;
+60,417 markers in 14 rules that stock blocks break too were not judged (S12:
+63,026). ``scripts/drc_windows.py`` wrote ``runs/drc-windows-1.4.tsv`` from
+the clips of S12, the seed 3 draw, and release 1.3's S10 and seed 2 draws
+on P22.
+
+.. table:: DRC windows drawn on P26 and P22
+
+   ==========================================  ===============
+   Draw                                        Windows
+   ==========================================  ===============
+   S12 on P26, default draw                    111
+   seed 3 on P26                               111
+   S12 and seed 3 in common                    32
+   S12 and seed 3 together, on P26             190 of 551
+   S12 and S10 (P22) in common                 110
+   seed 3 and seed 2 (P22) in common           33
+   all four draws together                     251 of 551
+   ==========================================  ===============
+
+S12 and S10 drew the default windows; the one window that the script does
+not match between them has clips whose via shapes differ by more than its
+3 um tolerance on the two layouts. On P26, 361 of the 551 windows were not
+drawn; over both layouts, 300 were never drawn.
+
 CI beside S12
 =============
 

@@ -135,7 +135,7 @@ off; the block is not (AR-1).
 | Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +25.7 ps | setup met in both modes at all three corners, worst +32.2 ps |
 | Hold, fast corner, routed | no miss | worst +15.0 ps | worst +16.7 ps | worst +3.9 ps (the repairs' 5 ps margin, no padding) |
 | Hold at the inputs (views, fast) | no miss | at least +10.5 ps | at least +15.1 ps | at least +16.6 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) | 0 and 0 (the same 111 windows) |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
 | Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.249 ns (slow), worst load 10.65 fF | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
 | Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 25.2 ps (project), 22.6 ps (sign-off) | 24.8 ps (project), 22.9 ps (sign-off) |
 | Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +72.7 ps, select at least +54.0 ps (bank 3 +64.0 ps) | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
@@ -262,9 +262,9 @@ inputs changes.
   no 256x32 box store) and is offered as a memory option that the chip team
   must accept (DB-4, DB-5). Its own locked limits give power for its own
   memories, and release runs S10 and S12 passed every check on them. DRC
-  has been judged on P22 in 192 of the die's 551 windows (S10 and a draw
-  with `--seed 2`, `runs/drc-windows-1.3.tsv`) and on P26 in S12's 111,
-  the same as S10's; the other windows were not drawn on P26.
+  has been judged on P26 in 190 of the die's 551 windows (S12 and a draw
+  with `--seed 3`, `runs/drc-windows-1.4.tsv`), and on P22 in 192 (S10 and
+  `--seed 2`); all four draws together cover 251, and 300 were never drawn.
 * Power of Stolzite-TSU-B against release 1.4's target: 131.91 mW (S12)
   against 130.0 mW, after three attempts (`release_1_4_power_mw` in
   `signoff/pending`, `runs/p23-derivative-hold-and-power.rst`). The
