@@ -182,9 +182,9 @@ on P22.
    all four draws together                     251 of 551
    ==========================================  ===============
 
-S12 and S10 drew the default windows; the one window that the script does
-not match between them has clips whose via shapes differ by more than its
-3 um tolerance on the two layouts. On P26, 361 of the 551 windows were not
+S12 and S10 drew the default windows; one window of each was not matched
+to the other within the script's 3 um tolerance, which was not looked
+into. On P26, 361 of the 551 windows were not
 drawn; over both layouts, 300 were never drawn.
 
 CI beside S12
