@@ -6,9 +6,8 @@ Release 1.4 is Stolzite-TSU-B with its hold cells and power recovered (runs
 P23 to P27), on the layout of run P26. The RTL and the block are unchanged.
 S12 ran on a clean checkout beside the locked limits (``/work/rel14``, build
 folder under ``/var/cache``). The release bars (``signoff run
-signoff/tsu_b.toml --release``) and the package on the commit that holds
-S12's record were not run in this session; they are the next runs of
-release 1.4.
+signoff/tsu_b.toml --release``) were not applied in this session; they are
+the next run of release 1.4.
 
 .. table:: Runs of release 1.4
 
@@ -153,8 +152,17 @@ with the runs beside it.
 
 ``make release`` then built ``tsu-1.4.tar.gz`` (SHA-256 6099a49d...374b);
 its ``RELEASE`` file names 77abede "with uncommitted changes", the change
-being the record that S12 had just written. The package of the release is
-to be built again on the commit that holds this record.
+being the record that S12 had just written. ``make handoff CONFIG=tsu_b
+BASE_PACKAGE=...`` then built the package again in S12's checkout, from
+S12's views, on commit 800da6c, which holds this record, the integration
+notes with S12's figures and the README: ``tsu-1.4.tar.gz``, 270 MB, SHA-256
+6130d4f2f20e807e90d233771f730cd52aef60e35bb8adce76b340d66af9aff2. It checked
+the package of release 1.1 against the checksum that release recorded
+(``tsu-1.1.tar.gz: OK``) and carries it byte for byte. Its ``RELEASE`` file
+reads "Stolzite-TSU 1.4, commit 800da6c...: Stolzite-TSU-B in tsu_b, and the
+package of Stolzite-TSU 1.1 unchanged". A tar file's checksum changes from
+build to build (the first build on 800da6c read 0dc30da3...), as the GDS
+stream and the archive record their time of writing.
 
 DRC windows
 ===========

@@ -113,7 +113,7 @@ Release 1.2 added the derivative:
 | --- | --- |
 | Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of 77abede, run S12: 188 minutes, of them 10,387 s in the sign-off command at three cores, beside trial runs |
 | Release bars | not yet run |
-| Hand-off | `build/tsu_b/handoff/tsu-1.4.tar.gz`, built by S12's `make release` from its views (its `RELEASE` file names 77abede with the record that S12 had just written as an uncommitted change); to be built again by `make handoff` on the commit that holds the record |
+| Hand-off | `build/tsu_b/handoff/tsu-1.4.tar.gz` (SHA-256 6130d4f2…aff2), built by `make handoff` on commit 800da6c from S12's views: the derivative's views, reports and documents in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte (checked against its recorded checksum: OK), with a `RELEASE` file and SHA-256 checksums; S12's own `make release` had built one that named 77abede with S12's record uncommitted |
 
 | Item | Release 1.3 |
 | --- | --- |
@@ -272,8 +272,7 @@ inputs changes.
   mW, are set by the frozen RTL's enables and clock gates; clock gating of
   the enable registers by synthesis was not tried.
 * Release 1.4's release bars (`signoff run signoff/tsu_b.toml --release` on
-  P26) and its package on the commit that holds S12's record have not been
-  run.
+  P26) have not been run.
 
 Figures in this README come from the release runs S5 on commit 12cf7df
 (release 1.1), S10 on commit da64eeb (release 1.3) and S12 on commit 77abede
