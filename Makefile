@@ -196,11 +196,12 @@ ECO_SCRIPTS = $(addprefix flow/scripts/,eco_route.tcl control_nets.tcl electrica
 # since a scan input path measured 8 ps less there than in this stage (run P19); the block's eco stage of
 # release 1.1 keeps the driver on both sides (run P22)
 ECO_INPUT_HOLD = $(if $(filter tsu_b,$(CONFIG)), INPUT_HOLD=views)
-# and its hold repair pads no end that meets the margin, as before routing (flow/config.mk)
-# and, with that, it keeps 11 ps of hold on input paths beyond the margin, so that no input group reads less
-# than the 15.1 ps of release 1.3, which the integration notes set against flat timing's 4 to 6 ps
-ECO_HOLD_REPAIR = $(if $(filter tsu_b,$(CONFIG)), HOLD_REPAIR_MISSED_ONLY=1 INPUT_HOLD_KEPT_PS=11)
-ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=5$(ECO_INPUT_HOLD)$(ECO_HOLD_REPAIR)
+# and its hold repair pads no end that meets the margin, 10 ps as before routing (flow/config.mk); with that,
+# it keeps 6 ps of hold on input paths beyond the margin, so that no input group reads less than the 15.1 ps
+# of release 1.3
+ECO_HOLD_MARGIN = $(if $(filter tsu_b,$(CONFIG)),10,5)
+ECO_HOLD_REPAIR = $(if $(filter tsu_b,$(CONFIG)), HOLD_REPAIR_MISSED_ONLY=1 INPUT_HOLD_KEPT_PS=6)
+ECO_SETTINGS = SKEW_TARGET_PS=27 SLEW_MARGIN=10 CAP_MARGIN=10 SETUP_MARGIN=0 HOLD_MARGIN=$(ECO_HOLD_MARGIN)$(ECO_INPUT_HOLD)$(ECO_HOLD_REPAIR)
 ECO_LOG = $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_4_eco.log
 ECO_FAST_LIBS = $(filter-out $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib),$(FAST_LIBS)) \
   $(MACRO_LIB_COPIES)
@@ -613,6 +614,37 @@ dry-run-check-fails:
 	grep -q '^FAIL the dry run made or changed' $(DRY_RUN_DIR)-fails/check.log
 	grep -q '^dry_run: FAIL' $(DRY_RUN_DIR)-fails/check.log
 
+# paths through logic alone from hresetn, which may fall at any time: they may reach only registers that it
+# resets, never a clock-gate enable or the data of a register or memory that it leaves (the RTL, flattened
+# at word level; the kit cells that the RTL instantiates and the memories are read as boxes)
+RESET_PATHS_DIR = $(BUILD)/reset-paths
+RESET_PATHS_LIBS = $(foreach lib,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_$(lib)) $(foreach memory,$(KIT_MEMORIES),$(KIT_LIB_DIR)/$(memory).lib)
+RESET_PATHS_CHECK = python3 scripts/reset_paths.py $(1) hresetn 0 ICGx1_ASAP7_75t_R
+# $(call reset_paths_netlist,rtl files,json netlist)
+reset_paths_netlist = yosys -q -l $(2).log -p 'read_liberty -lib $(RESET_PATHS_LIBS); \
+  read_slang --allow-use-before-declare --ignore-assertions --top $(TOP) $(foreach p,$(TOP_PARAMETERS),-G $(p)) $(1); \
+  hierarchy -top $(TOP); proc; opt_clean; write_json $(2)'
+.PHONY: reset-paths reset-paths-fails
+reset-paths:
+	rm -rf $(RESET_PATHS_DIR) && mkdir -p $(RESET_PATHS_DIR)
+	$(call reset_paths_netlist,$(RTL_FILES),$(RESET_PATHS_DIR)/rtl.json)
+	$(call RESET_PATHS_CHECK,$(RESET_PATHS_DIR)/rtl.json) | tee $(RESET_PATHS_DIR)/report.txt
+
+# the same check on a copy of the RTL whose crossing decides its transfers from hresetn itself, as up to
+# release 1.4, must fail on the configuration hold register
+reset-paths-fails:
+	rm -rf $(RESET_PATHS_DIR)-fails && mkdir -p $(RESET_PATHS_DIR)-fails
+	sed 's/^  assign fabric_clear = fabric_reset | core_rst_fabric;/  assign fabric_clear = !hresetn | core_rst_fabric;/' \
+	  rtl/tsu_cdc.sv > $(RESET_PATHS_DIR)-fails/tsu_cdc.sv
+	grep -q '^  assign fabric_clear = !hresetn | core_rst_fabric;' $(RESET_PATHS_DIR)-fails/tsu_cdc.sv
+	$(call reset_paths_netlist,$(patsubst rtl/tsu_cdc.sv,$(RESET_PATHS_DIR)-fails/tsu_cdc.sv,$(RTL_FILES)),$(RESET_PATHS_DIR)-fails/rtl.json)
+	! $(call RESET_PATHS_CHECK,$(RESET_PATHS_DIR)-fails/rtl.json) > $(RESET_PATHS_DIR)-fails/report.txt
+	tail -3 $(RESET_PATHS_DIR)-fails/report.txt
+	grep -q '^  not reset by hresetn: register u_cdc.hold_cfg\[0\]: the enable of clock gate u_cdc.u_hold_gate' \
+	  $(RESET_PATHS_DIR)-fails/report.txt
+	grep -q '^reset_paths: FAIL' $(RESET_PATHS_DIR)-fails/report.txt
+
 # sign-off
 .PHONY: signoff-ci signoff-goals signoff-early ci
 signoff-ci:
@@ -632,6 +664,8 @@ FLOW_CHECKS = final placed-gate placed-gate-fails signoff-early check-floorplan 
   equivalence
 .PHONY: flow-checks
 ci: tools-check
+	$(SUBMAKE) reset-paths reset-paths-fails
+	$(SUBMAKE) CONFIG=tsu_b reset-paths
 	$(SUBMAKE) -j 3 signoff-ci flow-checks derivative-ci
 	$(SUBMAKE) signoff-goals dry-run-check dry-run-check-fails
 	$(SUBMAKE) CONFIG=tsu_b dry-run-check

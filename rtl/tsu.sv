@@ -53,6 +53,7 @@ module tsu #(
   logic [31:0] count_survivors;
   logic [31:0] count_batches;
 
+  logic        fabric_reset;
   logic [41:0] cfg_regs;
   logic        cfg_write;
   logic        flush_write;
@@ -70,6 +71,7 @@ module tsu #(
     .hresetn          (hresetn),
     .test_mode        (test_mode),
     .test_en          (scan_en),
+    .fabric_reset     (fabric_reset),
     .core_rst         (core_rst),
     .cfg              (cfg),
     .cfg_valid        (cfg_valid),
@@ -92,6 +94,7 @@ module tsu #(
   tsu_ahb_regs u_regs (
     .hclk           (hclk),
     .hresetn        (hresetn),
+    .fabric_reset   (fabric_reset),
     .test_en        (scan_en),
     .hsel           (hsel),
     .haddr          (haddr),

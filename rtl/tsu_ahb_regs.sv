@@ -1,6 +1,7 @@
 module tsu_ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        fabric_reset,
   input  logic        test_en,
 
   input  logic        hsel,
@@ -102,13 +103,16 @@ module tsu_ahb_regs (
     end
   end
 
+  // the registers reset from the crossing's fabric reset register, an edge after the AHB logic, so that
+  // hresetn reaches no register that the crossing's hold register copies (tsu_cdc)
+
   // cull
   logic       cull_neg;
   logic       cull_pos;
   logic       cull_en;
   logic       cull_clk;
 
-  assign cull_en = rst | write_select[1];
+  assign cull_en = fabric_reset | write_select[1];
 
   tsu_clock_gate u_cull_gate (
     .clk     (hclk),
@@ -118,7 +122,7 @@ module tsu_ahb_regs (
   );
 
   always_ff @(posedge cull_clk) begin
-    if (rst) begin
+    if (fabric_reset) begin
       cull_neg <= 1'b1;
       cull_pos <= 1'b0;
     end else begin
@@ -137,8 +141,8 @@ module tsu_ahb_regs (
   logic       scissor_y_en;
   logic       scissor_y_clk;
 
-  assign scissor_x_en = rst | write_select[2];
-  assign scissor_y_en = rst | write_select[3];
+  assign scissor_x_en = fabric_reset | write_select[2];
+  assign scissor_y_en = fabric_reset | write_select[3];
 
   tsu_clock_gate u_scissor_x_gate (
     .clk     (hclk),
@@ -155,7 +159,7 @@ module tsu_ahb_regs (
   );
 
   always_ff @(posedge scissor_x_clk) begin
-    if (rst) begin
+    if (fabric_reset) begin
       x_min <= 10'd0;
       x_max <= 10'd1023;
     end else begin
@@ -165,7 +169,7 @@ module tsu_ahb_regs (
   end
 
   always_ff @(posedge scissor_y_clk) begin
-    if (rst) begin
+    if (fabric_reset) begin
       y_min <= 10'd0;
       y_max <= 10'd1023;
     end else begin

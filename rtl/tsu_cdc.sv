@@ -6,6 +6,9 @@ module tsu_cdc (
   input  logic        test_mode,
   input  logic        test_en,
 
+  // fabric reset of the registers, hclk
+  output logic        fabric_reset,
+
   // core side, clk
   output logic        core_rst,
   output logic [41:0] cfg,
@@ -69,6 +72,14 @@ module tsu_cdc (
     .q   (fabric_rst_core)
   );
 
+  // hresetn may fall at any time. It resets the AHB logic directly; the registers and the fabric side of the
+  // crossings reset from fabric_reset, an hclk register of its own that has the rest of an hclk cycle to
+  // resolve, so that hresetn reaches only registers that it resets and a fall within an edge's setup window
+  // can't reach a clock-gate enable or a hold register
+  always_ff @(posedge hclk) begin
+    fabric_reset <= !hresetn;
+  end
+
   // local reset of the core side, a cycle behind core_rst like every core unit
   logic rst_local;
 
@@ -81,7 +92,7 @@ module tsu_cdc (
   logic config_ack;
   logic status_ack;
 
-  assign fabric_clear = !hresetn | core_rst_fabric;
+  assign fabric_clear = fabric_reset | core_rst_fabric;
   assign core_clear   = rst_local | fabric_rst_core;
 
   // configuration request, fabric side
