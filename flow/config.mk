@@ -79,12 +79,14 @@ export CTS_SKEW_TARGET_PS = 27
 # repairs keep slack, slew and load in hand for the routed wires: in run P12 setup came out 1.2 ps short of
 # the estimates, in run P13 sign-off read 2.8 ps of hold missing where the estimate kept 10 ps, and the scan
 # enable's buffer tree reached 0.372 ns of slew against 0.32.
-# The derivative's hold repair before routing brings the ends that miss the eco stage's 5 ps up to it and
+# The derivative's hold repair before routing brings the ends that miss the eco stage's 10 ps up to it and
 # pads none that meet it (HOLD_REPAIR_MISSED_ONLY): at 20 ps, with padding, the post-tree and global-route
 # repairs added 17,898 cells (layout P22), most to scan and register inputs whose hold without them was 4 to
 # 20 ps by the placement estimate; that estimate and the extraction differ by +0.2 ps at the median and
-# -6.3 ps at the 1% tail, which the eco stage repairs on extracted wires (run P23)
-export HOLD_SLACK_MARGIN = $(if $(filter tsu_b,$(TSU_CONFIG)),5,20)
+# -6.3 ps at the 1% tail, which the eco stage repairs on extracted wires (run P23). The 10 ps keep the 6 ps
+# inside the block that the chip's flat timing may take (4 to 6 ps, signoff help closing), with 4 ps for
+# the sign-off's own reading, which put a memory data pin 1.2 ps below the eco stage's in run S12
+export HOLD_SLACK_MARGIN = $(if $(filter tsu_b,$(TSU_CONFIG)),10,20)
 export HOLD_REPAIR_MISSED_ONLY = $(if $(filter tsu_b,$(TSU_CONFIG)),1,0)
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
