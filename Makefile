@@ -92,6 +92,34 @@ $(BENCH_DIR)/files.f: $(DESIGN_FILE)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $@
 
+# figures that the interface and specification state, measured on the RTL (outside CI): the record latency,
+# the survivors that the front end takes while m_rec_tready is held low, at several beat rates, and the
+# first configuration landing after hresetn rises later than rst_n, over 25 hclk phases
+DOC_FIGURES_DIR = $(BUILD)/doc-figures
+DOC_FIGURES_GAPS = 0 1 2 3 5 9 30
+.PHONY: doc-figures
+doc-figures:
+	rm -rf $(DOC_FIGURES_DIR) && mkdir -p $(DOC_FIGURES_DIR)
+	printf '%s\n' $(RTL_FILES) $(filter-out %/tsu_tb.sv,$(BENCH_FILES)) scripts/doc_figures_tb.sv > $(DOC_FIGURES_DIR)/files.f
+	for gap in $(DOC_FIGURES_GAPS); do \
+	  $(call simulate,$(DOC_FIGURES_DIR)/files.f,doc_figures_tb,1,+test=latency +gap=$$gap) > $(DOC_FIGURES_DIR)/latency_$$gap.log 2>&1; \
+	done
+	for offset in $$(seq 0 100 2400); do \
+	  $(call simulate,$(DOC_FIGURES_DIR)/files.f,doc_figures_tb,1,+test=hresetn_after_rst_n +hclk_offset=$$offset) \
+	    > $(DOC_FIGURES_DIR)/hresetn_$$offset.log 2>&1; \
+	done
+	! grep -h FIGURE_FAIL $(DOC_FIGURES_DIR)/*.log
+	cat $(DOC_FIGURES_DIR)/latency_*.log | grep -h '^FIGURE' | sort -u > $(DOC_FIGURES_DIR)/figures.txt
+	for name in landing_after_hresetn_edge tready_after_hresetn_edge; do \
+	  grep -h "^FIGURE $$name" $(DOC_FIGURES_DIR)/hresetn_*.log | awk -v n=$$name \
+	    '{e[NR]=$$4; p[NR]=$$6} END {lo=hi=e[1]; plo=phi=p[1]; for (i in e) {if (e[i]<lo) lo=e[i]; if (e[i]>hi) hi=e[i]; \
+	      if (p[i]<plo) plo=p[i]; if (p[i]>phi) phi=p[i]} if (NR != 25) {print "FIGURE_FAIL", n, NR, "phases"; exit 1} \
+	      printf "FIGURE %s clk_edges %d to %d, %d to %d ps over %d hclk phases\n", n, lo, hi, plo, phi, NR}' \
+	    >> $(DOC_FIGURES_DIR)/figures.txt; \
+	done
+	cat $(DOC_FIGURES_DIR)/figures.txt
+	[ $$(grep -c '^FIGURE beats_taken' $(DOC_FIGURES_DIR)/figures.txt) = $(words $(DOC_FIGURES_GAPS)) ]
+
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/tsu.v
