@@ -382,15 +382,15 @@ pin-order-fails: $(PINS_FILE)
 	test ! -e $(BUILD)/pin_order_wrong/pin_order.rst
 
 # the hand-off package: the views and reports of the last make views, the documents that the chip team
-# works from, the open items, and checksums with the version and commit. Release 1.3 (1.2 before it) carries
-# the derivative's views beside the package of release 1.1, which it checks against the checksum that release
-# recorded.
-RELEASE = $(if $(filter tsu_b,$(CONFIG)),1.4,1.1)
+# works from, the open items, and checksums with the version and commit. The derivative's package carries its
+# views in tsu_b beside the block's package of the same release, which it checks against the checksum that
+# the block's release run recorded (BASE_PACKAGE_SHA256, set once that run has built it).
+RELEASE = 1.5
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
 HANDOFF_CONTENT = $(HANDOFF_DIR)$(if $(filter tsu_b,$(CONFIG)),/tsu_b)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending
-BASE_PACKAGE ?= build/handoff/tsu-1.1.tar.gz
-BASE_PACKAGE_SHA256 = e126e4d3981b38e409d2b212f9a0e9c42a725986ddb40bbc1764cc2d5741268c
+BASE_PACKAGE ?= build/handoff/tsu-$(RELEASE).tar.gz
+BASE_PACKAGE_SHA256 =
 .PHONY: handoff
 handoff:
 	@[ $(VIEWS_DIR)/tsu.gds -nt $(STAMPS)/final.done ] && [ -s $(REPORTS_DIR)/timing.txt ] && [ -s $(REPORTS_DIR)/ir.txt ] \
@@ -403,12 +403,14 @@ handoff:
 	cp $(REPORTS_DIR)/* $(HANDOFF_CONTENT)/reports/
 	cp $(HANDOFF_DOCS) $(HANDOFF_CONTENT)/doc/
 	if [ $(CONFIG) = tsu_b ]; then \
-	  echo '$(BASE_PACKAGE_SHA256)  $(BASE_PACKAGE)' | sha256sum -c || { echo "handoff: $(BASE_PACKAGE) is not the package of release 1.1"; exit 1; }; \
-	  cp $(BASE_PACKAGE) $(HANDOFF_DIR)/tsu-1.1.tar.gz; \
+	  [ -n '$(BASE_PACKAGE_SHA256)' ] || { echo "handoff: no checksum of the block's $(RELEASE) package is recorded"; exit 1; }; \
+	  echo '$(BASE_PACKAGE_SHA256)  $(BASE_PACKAGE)' | sha256sum -c \
+	    || { echo "handoff: $(BASE_PACKAGE) is not the block's package of release $(RELEASE)"; exit 1; }; \
+	  cp $(BASE_PACKAGE) $(HANDOFF_DIR)/tsu-$(RELEASE).tar.gz; \
 	fi
 	commit=$$(git rev-parse HEAD); git diff --quiet HEAD || commit="$$commit, with uncommitted changes"; \
 	  if [ $(CONFIG) = tsu_b ]; then \
-	    echo "Stolzite-TSU $(RELEASE), commit $$commit: Stolzite-TSU-B in tsu_b, and the package of Stolzite-TSU 1.1 unchanged"; \
+	    echo "Stolzite-TSU $(RELEASE), commit $$commit: Stolzite-TSU-B in tsu_b, beside the block's package of the same release"; \
 	  else \
 	    echo "Stolzite-TSU $(RELEASE), commit $$commit"; \
 	  fi > $(HANDOFF_DIR)/RELEASE
