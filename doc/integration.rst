@@ -184,13 +184,16 @@ Resets
    Port         Timing at the pin             Minimum length
    ===========  ============================  =====================================
    ``rst_n``    asynchronous, active low      10 ns low
-   ``hresetn``  released on ``hclk``,         two ``hclk`` cycles low
+   ``hresetn``  asserted at any time,         two ``hclk`` cycles low
+                released on ``hclk``,
                 active low
    ===========  ============================  =====================================
 
-``rst_n`` passes a two-flop synchronizer in ``clk``. ``hresetn`` is timed as
-an AHB-Lite input. The Stolzite-TSU specification (section Resets) derives
-both lengths.
+``rst_n`` passes a two-flop synchronizer in ``clk``. ``hresetn`` may be
+asserted asynchronously and is released on ``hclk``; it is timed as an
+AHB-Lite input. Both clocks must run during each reset, and ``hresetn`` must
+have been low for its minimum length before ``rst_n`` first rises. The
+Stolzite-TSU specification (section Resets) derives both lengths.
 
 Port budgets
 ============

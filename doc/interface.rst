@@ -18,7 +18,8 @@ Ports
    ``clk``                 in   1      .       core clock, 1.475 GHz
    ``rst_n``               in   1      async   core reset, active low
    ``hclk``                in   1      .       fabric clock, 400 MHz
-   ``hresetn``             in   1      hclk    fabric reset, active low, released on hclk
+   ``hresetn``             in   1      hclk    fabric reset, active low, asserted at any
+                                                  time, released on hclk
    ``s_vtx_tdata``         in   256    clk     vertex beat
    ``s_vtx_tvalid``        in   1      clk
    ``s_vtx_tready``        out  1      clk
@@ -68,6 +69,15 @@ One record leaves for each surviving triangle, in input order, with the
 layout of the specification's record table. Bits 423:365 are zero.
 ``m_rec_tvalid`` is low while the core is in reset. While the record FIFO
 holds records and ``m_rec_tready`` is high, one record leaves every cycle.
+With the record FIFO empty, a survivor's record is valid 27 ``clk`` cycles
+after its beat is accepted: ``m_rec_tvalid`` rises at the 26th rising edge
+after the edge that accepts the beat (``make doc-figures``).
+
+The consumer must take records without waiting for bin-list words: record
+back-pressure stops the front end once the record FIFO and the stages behind
+it are full, after 129 to 154 survivors from an empty block (154 with a beat
+every cycle, 129 with beats 31 cycles apart, ``make doc-figures``), so a
+larger batch never closes.
 
 Bin-list stream
 ===============
@@ -117,7 +127,9 @@ ignored. Every OKAY transfer has no wait state.
                                  [1] CORE_READY: the core is out of reset and holds
                                  a configuration.
                                  [2] BUSY: the core holds a triangle, record or bin
-                                 list that has not left.
+                                 list that has not left, including survivors of
+                                 the open batch, whose bin lists leave only after
+                                 it closes.
    0x014   TRIANGLES     RO      beats accepted since the last core reset
    0x018   SURVIVORS     RO      survivors since the last core reset
    0x01C   BATCHES       RO      batches closed since the last core reset
@@ -125,8 +137,15 @@ ignored. Every OKAY transfer has no wait state.
    ======  ============  ======  ========================================================
 
 Unused bits read as zero. STATUS bits 1 and 2 and the three counters are
-copies taken in the core and refreshed continuously across the crossing, so a
-read shows a value from up to about 25 ``clk`` cycles before it. After either
+copies taken in the core and refreshed continuously across the crossing. A
+read returns values that the core held at most 6 ``hclk`` and 3 ``clk``
+cycles before the end of the read's address phase, and a cycle of a clock
+more for each synchronizer of the status handshake that resolves late (two in
+``hclk``, one in ``clk``), so at most 8 ``hclk`` and 4 ``clk`` cycles (22.7 ns
+at the rated clocks). The bound follows from the handshake's structure: a
+copy taken in the core reaches the fabric side within 3 ``hclk`` cycles, the
+acknowledge starts the next copy within 3 ``clk`` cycles, and that copy
+replaces it within 3 more ``hclk`` cycles. After either
 reset they read zero until the first status transfer lands. CONFIG_PENDING
 reads 1 during a core reset and after a fabric reset until the default
 settings have landed in the core.
@@ -196,3 +215,6 @@ Performance
    ``binlist_first_word_cycles``       largest count of cycles from a batch's scatter end to   <= 5
                                        its first valid bin-list word, with no contention
    ==================================  ======================================================  =====
+
+The goals apply at two and three lanes; one lane cannot meet ``batch_cycles``
+(specification, section Units and data flow).

@@ -36,10 +36,20 @@ when its logic is idle, with no change at the ports or in any cycle count,
 and the bench judges 254 of the 257 gates.
 
 The derivative Stolzite-TSU-B (section Box copies) added the box copies
-behind a parameter after release 1.1, for AR-1. The block built without the
-parameter is proved equal to the synthesized netlist of release 1.1
-(``make base-equivalence``), and the bench's coverage is measured on each
-configuration.
+behind a parameter after release 1.1, for AR-1, and the bench's coverage is
+measured on each configuration. Up to commit e3461df the block built without
+the parameter was proved equal to the synthesized netlist of release 1.1
+(``make base-equivalence``, which runs at that commit).
+
+Release 1.5 changed the RTL of both configurations once more, for a fall of
+``hresetn`` at any time (section Resets): the registers and the fabric side
+of the crossings reset from the fabric reset register, an edge after the AHB
+logic, and ``make reset-paths`` checks that ``hresetn`` reaches through logic
+alone only registers that it resets. The block therefore no longer equals
+release 1.1's netlist. What holds now is that each configuration's
+synthesized and routed netlists are proved equal to its present RTL (``make
+equivalence`` and the sign-off command's equivalence check), and that the
+bench passes on the present RTL of both.
 
 Units and data flow
 ===================
@@ -335,7 +345,9 @@ the first word of a batch is valid at most 5 cycles after the batch's scatter
 end.
 
 The read-out finds the next non-empty tile from each bank's 64-bit tile map in
-one cycle and sends one word a cycle within a batch. A batch writes a memory
+one cycle and sends one word a cycle within a batch. Within a batch, a word
+follows a transfer in the next cycle when ``m_bin_tready`` was also high in
+the two cycles before it; after ``m_bin_tready`` was low the pace is free. A batch writes a memory
 only after the read-out of the batch two before has left it, so a batch's
 scatter cannot start before the read-out of the batch two before has sent its
 last word, which is at least that batch's bin-list words in cycles after its
@@ -673,7 +685,8 @@ Clocks, resets and modes
    ========  =====================  ==========================================
 
 In the ``shift`` mode both clock ports carry a 100 MHz scan clock, and
-``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0.
+``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0. Only these
+periods are supported, and the reset minimums below are derived for them.
 
 Resets
 ------
@@ -686,11 +699,19 @@ keeps the reset net's fanout down.
 ``rst_n`` resets the core. It is asynchronous at the pin and passes a
 two-flop synchronizer in ``clk``, whose output is the core reset. In
 ``test_mode`` the synchronizer is bypassed so that the tester controls reset.
-``hresetn`` resets the fabric domain. It is released synchronously to ``hclk``
-by the system, as AHB requires, so it resets the AHB logic directly and is
-timed as an ``hclk`` input. Each crossing side also takes the other domain's
-reset through a reset synchronizer. The fabric reset enters that synchronizer
-from an ``hclk`` register, so that ``hresetn`` itself reaches only ``hclk``
+``hresetn`` resets the fabric domain. It may fall at any time and is
+released synchronously to ``hclk`` by the system, as AHB-Lite allows, so it
+resets the AHB logic directly and is timed as an ``hclk`` input. The same
+edge sets the fabric reset register (``fabric_reset`` in ``tsu_cdc``), which
+has the rest of an ``hclk`` cycle to resolve. The registers and the fabric
+side of both crossings reset from it an edge after the AHB logic, and the
+configuration transfer is decided from it. ``hresetn`` therefore reaches
+through logic alone only registers that it resets, never a clock-gate enable
+or a register without reset, so a fall within an edge's setup window cannot
+hand the core a set mixed from two (``make reset-paths`` checks this on the
+RTL). Each crossing side also takes the other domain's reset through a reset
+synchronizer. The fabric reset enters that synchronizer from an ``hclk``
+register of its own, so that ``hresetn`` itself reaches only ``hclk``
 logic.
 
 .. table:: Reset behaviour
@@ -705,7 +726,8 @@ logic.
                         again, and ``s_vtx_tready`` stays low until it lands.
    fabric reset alone   returns the registers to their defaults. The core keeps
                         working with the settings it holds until the defaults
-                        arrive through the normal update path.
+                        arrive through the normal update path. A flush whose
+                        transfer has not started is dropped.
    both                 both of the above
    ===================  =========================================================
 
@@ -727,11 +749,14 @@ crossings is clear at most 3 ``hclk`` edges (7.5 ns) after the core reset
 rises, and it must be clear before the core side's first sample after
 release, so the core reset needs at least 3 x 2.5 - 0.68 = 6.8 ns. The 10 ns
 minimum leaves 3 ``clk`` cycles of margin. ``hresetn`` must stay low for at
-least two ``hclk`` cycles. The fabric side resets at the first edge that sees
-it low, and the same edge sets the fabric reset register, after which the core
-side is clear within 4 ``clk`` edges (2.71 ns), which is longer than one
-``hclk`` period. Two periods leave about 2.3 ns before the
-fabric side can start its next transfer.
+least two ``hclk`` cycles. The AHB logic resets at the first edge that sees
+it low, and the same edge sets the fabric reset registers; the registers and
+the fabric side of the crossings reset at the next edge, and the core side is
+clear within 4 ``clk`` edges (2.71 ns) of the first, which is longer than one
+``hclk`` period. The fabric side starts its next transfer no sooner than the
+second edge that sees ``hresetn`` high, about 4.8 ns after the core side is
+clear. Both clocks must run during each reset, and ``hresetn`` must have been
+low for its minimum length before ``rst_n`` first rises.
 
 Configuration crossing
 ----------------------
@@ -739,20 +764,30 @@ Configuration crossing
 The fabric side holds the register set in a hold register and toggles a
 request, which passes a two-flop synchronizer into ``clk``. The core side
 copies the set and returns the request as an acknowledge through a two-flop
-synchronizer into ``hclk``. A register write, a flush request or the end of a
-core reset starts a transfer, and the hold register changes only between
-transfers. The core takes the new set 2 to 3 ``clk`` cycles after the
-request toggles, and the acknowledge returns 2 to 3 ``hclk`` cycles later. After
-a core reset the first transfer lands 10 to 14 ``clk`` cycles after the
-synchronized reset falls (11 to 16 after ``rst_n`` rises), because each
-synchronizer that resolves late adds a cycle of its own clock. The flush
+synchronizer into ``hclk``. A register write, a flush request or the end of
+either reset starts a transfer, and the hold register changes only between
+transfers. With no transfer in flight, the request toggles at the first
+``hclk`` edge after the data phase of the write or flush. The core takes the
+new set 2 to 3 ``clk`` cycles after the request toggles, and the acknowledge
+returns 2 to 3 ``hclk`` cycles later. After a core reset the first transfer
+lands 10 to 14 ``clk`` cycles after the synchronized reset falls (11 to 16
+after ``rst_n`` rises), because each synchronizer that resolves late adds a
+cycle of its own clock. Where ``hresetn`` rises after ``rst_n``, the first
+transfer starts at the second ``hclk`` edge that sees ``hresetn`` high, when
+the fabric reset register has fallen. It lands at the sixth or seventh
+``clk`` edge after the first ``hclk`` edge that sees ``hresetn`` high (3.9 to
+4.5 ns at the rated clocks), and ``s_vtx_tready`` rises at the seventh or
+eighth (4.5 to 5.2 ns), a ``clk`` cycle later for a synchronizer that
+resolves late (``make doc-figures``, over 25 phases of ``hclk``). The flush
 travels as a toggle bit in the held set, so a capture repeated after a reset
 cannot flush twice. A flush carried by the first transfer after a core reset
 is dropped, since the core holds nothing to close then.
 
 The hold registers of both crossings have no reset. Each changes only when its
 request toggles, and a reset that changed it while the other side was
-capturing could hand over a half-changed set.
+capturing could hand over a half-changed set. For the same reason no path
+through logic alone runs from ``hresetn`` to the configuration hold register
+or its clock gate.
 
 Status moves from ``clk`` to ``hclk`` the same way, repeating continuously.
 
