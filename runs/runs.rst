@@ -91,6 +91,12 @@ is not a figure of that stage.
    P27    c0a7abe with an     GDS         +17.2,     0         +5.1    not read    not read   not read      P23
           LVT clock tree                  extracted
           (TSU-B, trial)
+   S12    77abede, run P26    sign-off,   +32.2      0         +3.9    sign-off    sign-off   23,713        S12
+          (TSU-B, 1.4)        release                                  passed      passed
+   P28    8a98508 (block)     GDS         +24.9,     0         +12.4   not read    0          not read      P28
+                                          extracted
+   P29    8a98508 (TSU-B)     GDS         +14.0,     0         +10.1   not read    0          not read      P28
+                                          extracted
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter

@@ -20,9 +20,9 @@ requirements' two 256x32 box stores and 14 memories (it has 16), so it is
 offered to the chip team as a memory option of the design (DB-4), and the
 block stays the requirements' design.
 
-| Stolzite-TSU (run P18) | Stolzite-TSU-B (run P26) |
+| Stolzite-TSU (run P28) | Stolzite-TSU-B (run P29) |
 | --- | --- |
-| ![Routed layout of the block, run P18](doc/layout.png) | ![Routed layout of the derivative, run P26](doc/layout_b.png) |
+| ![Routed layout of the block, run P28](doc/layout.png) | ![Routed layout of the derivative, run P29](doc/layout_b.png) |
 
 Both configurations are routed and streamed to GDS, each built from a clean
 checkout and put through the whole sign-off.
