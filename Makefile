@@ -627,7 +627,7 @@ release: signoff
 # a dry run of the sign-off, the release and CI runs nothing and leaves the build folder as it was; the same
 # check on a copy of this file whose sign-off recipe calls make by name, as it did up to release 1.2, must fail
 DRY_RUN_DIR = $(BUILD)/dry-run
-DRY_RUN_TARGETS = signoff release ci$(if $(filter tsu,$(CONFIG)), base-equivalence)
+DRY_RUN_TARGETS = signoff release ci
 .PHONY: dry-run-check dry-run-check-fails
 dry-run-check:
 	scripts/dry_run.sh Makefile $(BUILD) $(DRY_RUN_DIR) $(DRY_RUN_TARGETS) CONFIG=$(CONFIG)
@@ -714,14 +714,18 @@ derivative-flow:
 flow-checks:
 	$(SUBMAKE) -j 1 $(FLOW_CHECKS)
 
-# the base design's present rtl against the synthesized netlist of release 1.1, rebuilt from that commit; the
-# netlist must hash as the release run's did, so that the proof covers the netlist that release 1.1 laid out
+# the base design's rtl against the synthesized netlist of release 1.1, rebuilt from that commit; the netlist
+# must hash as the release run's did, so that the proof covers the netlist that release 1.1 laid out. Release
+# 1.5 changed the block's RTL, so this runs at commit e3461df, the last before that change, and outside CI
+BASE_EQUIVALENCE_COMMIT = e3461df
 RELEASED_COMMIT = 12cf7df
 RELEASED_SYNTH_SHA256 = 3faa621636e763cf9a4eef9c527a07b8c08eba633407ef5ed7bc55804a72457a
 RELEASED_DIR = $(BUILD)/released
 .PHONY: base-equivalence
 base-equivalence:
 	@[ $(CONFIG) = tsu ] || { echo "base-equivalence: the base design only (CONFIG=tsu)"; exit 1; }
+	@git diff --quiet $(BASE_EQUIVALENCE_COMMIT) -- rtl \
+	  || { echo "base-equivalence: the RTL differs from commit $(BASE_EQUIVALENCE_COMMIT)'s; run it there"; exit 1; }
 	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/source $(RELEASED_DIR)/check/in
 	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)/source
 	$(SUBMAKE) -C $(RELEASED_DIR)/source BUILD=build synth > $(RELEASED_DIR)/synth.log 2>&1 \
