@@ -9,13 +9,13 @@ chip needs to place, supply, clock, time and test the block. Ports and
 registers are specified in the Stolzite-TSU interface document, and every pin
 with its position in the Stolzite-TSU pin order document.
 
-Figures name the run that made them: the layout of run P18 and the release
-run S5 of version 1.1, which built it from a clean checkout and signed it off
-(records in ``runs/``, recorded figures in ``runs/signoff.csv``), and the
-hand-off views and reports that ``make views`` writes from P18's layout.
-Figures that P18 did not change come from run P17 and its sign-off run S3,
-and are marked so. The block is not signed off; its open items are listed at
-the end.
+Figures name the run that made them: the layout of run P28 and the release
+run S13 of version 1.5, which built it from a clean checkout and signed it
+off (records in ``runs/``, recorded figures in ``runs/signoff.csv``), and
+the hand-off views and reports that ``make views`` writes from P28's layout.
+Figures that no later layout measured again come from runs P17 and P18 and
+are marked so. The block is not signed off; its open items are listed at the
+end.
 
 The memories come with typical-only timing and power models, derated by 10%
 in every corner. Figures that rest on them are marked (est.).
@@ -133,18 +133,17 @@ layer above or by M9 straps laid on them.
    ===========================  ====================================  ===================
    Figure                       Value                                 Source
    ===========================  ====================================  ===================
-   power (est.)                 118.8 mW                              S5
-   of which memories (est.)     50.4 mW, with 1.5 mW assumed for      S5
+   power (est.)                 119.1 mW                              S13
+   of which memories (est.)     50.4 mW, with 1.5 mW assumed for      S13
                                 each beyond its Liberty power
-   internal, switching,         71.6, 24.2, 2.0 mW                    S5
+   internal, switching,         72.0, 24.1, 2.0 mW                    S13
    leakage
    IR drop, limit               2% of the supply on each rail, from   specification
                                 the block's M9 pins
-   IR drop (est.)               1.33% (9.3 mV)                        S5
-   IR drop by rail (est.)       ``VDD`` 1.37% (9.6 mV) at             P18 with S5's power
-                                ``_174395_`` (x 75.7, y 143.4 um),    (``make signoff``)
-                                ``VSS`` 1.47% (10.3 mV) at
-                                ``_176748_`` (x 75.7, y 143.6 um)
+   IR drop (est.)               1.44% (10.1 mV)                       S13
+   IR drop by rail (est.)       ``VDD`` 1.36% (9.5 mV) and ``VSS``    P28 with S13's power
+                                1.66% (11.6 mV), both at a clock      (``make signoff``)
+                                buffer near x 75.1, y 141.8 um
    ===========================  ====================================  ===================
 
 The power comes from the bench's ``workload`` run on the final netlist: 3,072
@@ -162,13 +161,13 @@ Clocks
    Port      Period      Setup        Hold         Insertion delay, mean at the
                          uncertainty  uncertainty  registers (slow, typical, fast)
    ========  ==========  ===========  ===========  ===================================
-   ``clk``   677.9 ps    20 ps        8 ps         279, 212, 177 ps
-   ``hclk``  2.5 ns      60 ps        60 ps        151, 110, 88 ps
+   ``clk``   677.9 ps    20 ps        8 ps         246, 183, 150 ps
+   ``hclk``  2.5 ns      60 ps        60 ps        143, 104, 84 ps
    ========  ==========  ===========  ===========  ===================================
 
-The insertion delays are those of S5. The timing models carry the delays of
-the views' own extraction, which read 267 ps for ``clk`` and 122 ps for
-``hclk`` at the slow corner (P18, ``make views``). ``clk`` drives the
+The insertion delays are those of S13. The timing models carry the delays of
+the views' own extraction, which read 219 ps for ``clk`` and 113 ps for
+``hclk`` at the slow corner (P28, ``make views``). ``clk`` drives the
 datapath and every memory, and ``hclk`` the AHB-Lite registers and the
 fabric side of the crossings. The two are asynchronous. The chip's tree
 should reach the block's clock pins earlier than its own registers by the
@@ -201,24 +200,24 @@ Port budgets
 Every stream input goes straight into a flop and every output comes from
 one. A budget is the time the chip may take outside the block, counted from
 the mean clock arrival at the block's registers, and the minimum outside is
-zero. The slack is that of the group's worst port on P18's extracted wires
-(``make views``, the views of the release run S5).
+zero. The slack is that of the group's worst port on P28's extracted wires
+(``make views``, the views of the release run S13).
 
 .. table:: Port budgets in the ``func`` mode
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
    =====================================  ========  ======  ========================  =======================
-   vertex stream inputs                   ``clk``   270 ps  92.2 ps                   13.9 ps
-   ``s_vtx_tready``                       ``clk``   270 ps  116.7 ps                  66.4 ps
-   ``m_rec_tready``                       ``clk``   310 ps  71.0 ps                   35.5 ps
-   record stream outputs                  ``clk``   310 ps  41.9 ps                   35.9 ps
-   ``m_bin_tready``                       ``clk``   240 ps  98.6 ps                   83.3 ps
-   bin-list stream outputs                ``clk``   240 ps  119.0 ps                  56.9 ps
-   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  565.2 ps                  10.5 ps
-   AHB-Lite outputs                       ``hclk``  1.1 ns  1,002.5 ps                37.8 ps
-   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  170.9 ps                  15.0 ps
-   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,420.6 ps                18.3 ps
+   vertex stream inputs                   ``clk``   270 ps  108.8 ps                  6.1 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  119.0 ps                  64.2 ps
+   ``m_rec_tready``                       ``clk``   310 ps  69.9 ps                   36.0 ps
+   record stream outputs                  ``clk``   310 ps  69.5 ps                   37.9 ps
+   ``m_bin_tready``                       ``clk``   240 ps  107.3 ps                  78.1 ps
+   bin-list stream outputs                ``clk``   240 ps  105.5 ps                  65.6 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  600.4 ps                  6.8 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  974.6 ps                  16.6 ps
+   ``scan_in[15:0]``, ``scan_out[15:0]``  ``clk``   203 ps  183.2 ps                  5.1 ps
+   ``scan_in[16]``, ``scan_out[16]``      ``hclk``  750 ps  1,383.8 ps                11.9 ps
    =====================================  ========  ======  ========================  =======================
 
 The scan ports keep 30% of their clock's period in ``func``, and 3 ns in the
@@ -227,15 +226,22 @@ assumed to be driven by a ``BUFx4_ASAP7_75t_R`` or stronger, and every output
 to drive at most 4 fF. ``rst_n`` is bounded to one ``clk`` period from the
 pin and has no hold check.
 
-Over the whole block S5 read a worst setup slack of 24.4 ps and a worst hold
-slack of 15.0 ps over both modes and all three corners. The views' own
-extraction, with no input driver, reads 19.5 ps of setup at the slow corner
-(``g_lane[1].u_lane.gr2_low[22]``) and 10.5 ps of hold at the fast corner
-(``hwdata[1]``), and 13.9 ps of hold at the vertex inputs. The sign-off command's notes on this kit (``signoff
-help closing``) give flat timing inside a block 4 to 6 ps worse on hold than
-the block alone, so the chip should keep that much hold margin at the vertex
-inputs. Paths into and out of the memories
-are estimates (est.).
+Over the whole block S13 read a worst setup slack of 23.2 ps and a worst hold
+slack of 13.3 ps over both modes and all three corners. The views' own
+extraction and timing, one corner a session and with no input driver, read
+24.9 ps of setup at the slow corner (``g_bank[1].u_bank.look_length[8]``),
+5.1 ps of hold at the fast corner inside the block (the scan input of
+``g_bank[1].u_bank.queue[13][15]``) and 6.1 ps at the vertex inputs. The
+sign-off command's notes on this kit (``signoff help closing``) read hold
+inside a block 4 to 6 ps worse when the chip is timed flat than when the block
+is timed alone, and ask the block to keep that margin inside itself. By the
+sign-off's timing the block keeps 13.3 ps. By the views' own timing it keeps
+5.1 ps at that scan input, which the chip's flat timing on these parasitics
+could read as a hold miss of up to 0.9 ps inside the block. The port groups'
+hold slacks above are the block's side of paths that cross its edge, with
+nothing outside; flat timing may read that side worse by the same 4 to 6 ps,
+so where a group reads less than 6 ps the chip's side of the path should make
+up the difference. Paths into and out of the memories are estimates (est.).
 
 Endpoints without a clocked check
 =================================
@@ -272,8 +278,8 @@ The list above holds for a timer that propagates the clock through a clock
 gate whose test enable is held at 1. OpenSTA passes no rising edge through an
 ICG cell whose ENA or SE input is held at 1, and in ``shift`` the case
 analysis on ``scan_en`` holds SE at 1 on every gate. On the delivered
-netlist, ``shift`` SDC and slow-corner SPEF of run P18, OpenSTA 3.1.0 lists
-56,915 unconstrained endpoints in ``shift``, nearly every register behind a
+netlist, ``shift`` SDC and slow-corner SPEF of run P18, OpenSTA 3.1.0 listed
+56,915 unconstrained endpoints in ``shift`` (not counted again on P28), nearly every register behind a
 gate, against one in ``func`` (the first stage of the core reset's
 synchronizer). The sign-off command times these registers in ``shift``. A
 chip that times ``shift`` in OpenSTA needs another way to clock them, such as
@@ -284,13 +290,13 @@ delivered.
 Scan
 ====
 
-.. table:: Scan chains of run P18
+.. table:: Scan chains of run P28
 
    =======  ========  ==============  =====================================
    Chains   Clock     Flops a chain   Ports
    =======  ========  ==============  =====================================
    0 to 15  ``clk``   1,943 or 1,944  ``scan_in[15:0]``, ``scan_out[15:0]``
-   16       ``hclk``  233             ``scan_in[16]``, ``scan_out[16]``
+   16       ``hclk``  234             ``scan_in[16]``, ``scan_out[16]``
    =======  ========  ==============  =====================================
 
 ``scan_en`` high selects shift, and opens every clock gate. ``test_mode``
@@ -313,89 +319,104 @@ must accept its 16 memories in place of the requirements' 14, with no
 256x32 box store, before it replaces the block. Its pins, outline,
 abstract's outline, supplies, clocks, resets, port budgets, registers and
 scan chains are those of the block, and this manual holds for it except as
-below. Its figures come from its layout, run P26, and its release run S12
-(release 1.4), which gave SIGNOFF PASS on the derivative's own locked limits
-(``runs/``).
+below. Release 1.5 of the derivative has the same RTL change as the block
+and keeps 10 ps of hold margin in its layout, run P29, which has been
+checked by the sign-off command's slack check alone; its release run has not
+been made, so its views are those of ``make views`` on P29 and no package of
+it exists. The last signed-off derivative is release 1.4 (layout P26,
+release run S12, SIGNOFF PASS on its own locked limits), on the RTL before
+release 1.5's change (``runs/``).
 
 .. table:: What differs for the chip
 
-   ====================  ==========================================  ==========================================
-   Item                  Stolzite-TSU                                Stolzite-TSU-B
-   ====================  ==========================================  ==========================================
-   Memories              14: four ``fakeram7_64x256``, two           16: four ``fakeram7_64x256``, eight
-                         ``fakeram7_256x32`` (box stores), eight     ``fakeregfile_128x64`` (bin lists), four
-                         ``fakeregfile_128x64`` (bin lists)          ``fakeregfile_128x64`` (box copies,
-                                                                     ``g_bank[b].u_bank.g_copy.u_copy.u_store``)
-   Memory area           9,174 um2                                   9,595 um2
-   Views                 ``tsu-1.1`` package, ``build/flow/export``  ``tsu_b`` in the ``tsu-1.4`` package,
-                                                                     ``build/tsu_b/flow/export``; the same file
-                                                                     names and top module ``tsu``
-   Setup, slow corner    +24.4 ps (S5)                               +32.2 ps (S12)
-   Hold, fast corner     +15.0 ps (S5)                               +3.9 ps (S12), at a box copy's data pin
-   Clock insertion,      279, 212, 177 ps (S5)                       261, 199, 165 ps (S12)
+   ====================  ============================  ============================  ============================
+   Item                  Stolzite-TSU 1.5              Stolzite-TSU-B 1.5            Stolzite-TSU-B 1.4
+   ====================  ============================  ============================  ============================
+   Memories              14: four                      16: four                      as 1.5
+                         ``fakeram7_64x256``, two      ``fakeram7_64x256``, eight
+                         ``fakeram7_256x32`` (box      ``fakeregfile_128x64`` (bin
+                         stores), eight                lists), four
+                         ``fakeregfile_128x64`` (bin   ``fakeregfile_128x64`` (box
+                         lists)                        copies, ``u_store`` in each
+                                                       bank's ``g_copy.u_copy``)
+   Memory area           9,174 um2                     9,595 um2                     9,595 um2
+   Views                 ``tsu-1.5`` package,          ``build/tsu_b/flow/export``   ``tsu_b`` in the ``tsu-1.4``
+                         ``build/flow/export``         (no package yet); the same    package
+                                                       file names and top module
+                                                       ``tsu``
+   Setup, slow corner    +23.2 ps (S13)                +14.9 ps (P29, slack check)   +32.2 ps (S12)
+   Hold, worst, both     +13.3 ps (S13)                +8.3 ps (P29, slack check),   +3.9 ps (S12), at a box
+   modes and corners                                   at a memory data pin of the   copy's data pin
+                                                       record FIFO
+   Hold, fast, views'    +5.1 ps inside, +6.1 ps at    +10.1 ps inside, +15.4 ps at  not read
+   own timing            the vertex inputs (P28)       the AHB-Lite inputs (P29)
+   Hold-repair cells     19,885                        6,164                         3,236
+   Clock insertion,      246, 183, 150 ps (S13)        not read                      261, 199, 165 ps (S12)
    ``clk`` (slow,
    typical, fast)
-   Clock insertion,      151, 110, 88 ps (S5)                        118, 86, 69 ps (S12)
+   Clock insertion,      143, 104, 84 ps (S13)         not read                      118, 86, 69 ps (S12)
    ``hclk``
-   Power (est.)          118.8 mW, 50.4 mW in the memories (S5)      131.9 mW, 65.3 mW in the memories (S12,
-                                                                     the sign-off command's power check)
-   IR drop (est.)        1.33% (S5)                                  1.51% by the sign-off command (S12);
-                                                                     VDD 1.80%, VSS 1.69% by the project's
-                                                                     report on the same power
-   Batch figure          716 (``uneven``), 811 (``adverse``)         563 (``uneven``), 564 (``adverse``)
-   Sign-off              SIGNOFF OPEN on AR-1 (S5)                   SIGNOFF PASS (S12)
-   ====================  ==========================================  ==========================================
+   Power (est.)          119.1 mW, 50.4 mW in the      132.0 mW, 65.2 mW in the      131.9 mW, 65.3 mW in the
+                         memories (S13)                memories (P29, power check)   memories (S12)
+   IR drop (est.)        1.44% (S13)                   not read                      1.51% by the sign-off
+                                                                                     command (S12)
+   Batch figure          716 (``uneven``), 811         563 (``uneven``), 564         563, 564
+                         (``adverse``)                 (``adverse``)
+   Sign-off              SIGNOFF OPEN on AR-1 (S13)    not run                       SIGNOFF PASS (S12)
+   ====================  ============================  ============================  ============================
 
 The timing views of the derivative are written as the block's, one mode and
 corner a session, from the same constraints. Its memory power rests on the
 same 1.5 mW a memory beyond its Liberty power that its locked limits give,
 for 16 memories, so the difference in memory power is an estimate as well.
-The drop is highest at bank 3's box copy in both reports, and the project's
-report, with the flow's layer resistances, reads more than the command's.
 
-.. table:: Port budgets of Stolzite-TSU-B in the ``func`` mode (views of P26, as in S12)
+.. table:: Port budgets of Stolzite-TSU-B 1.5 in the ``func`` mode (views of P29)
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
    =====================================  ========  ======  ========================  =======================
-   vertex stream inputs                   ``clk``   270 ps  81.5 ps                   17.5 ps
-   ``s_vtx_tready``                       ``clk``   270 ps  96.3 ps                   74.6 ps
-   ``m_rec_tready``                       ``clk``   310 ps  53.7 ps                   19.3 ps
-   record stream outputs                  ``clk``   310 ps  78.4 ps                   35.5 ps
-   ``m_bin_tready``                       ``clk``   240 ps  64.4 ps                   103.4 ps
-   bin-list stream outputs                ``clk``   240 ps  115.8 ps                  58.8 ps
-   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  605.0 ps                  16.6 ps
-   AHB-Lite outputs                       ``hclk``  1.1 ns  1,024.7 ps                14.1 ps
-   ``scan_in[15:0]``                      ``clk``   203 ps  209.1 ps                  21.1 ps
-   ``scan_out[15:0]``                     ``clk``   203 ps  176.4 ps                  36.6 ps
-   ``scan_in[16]``                        ``hclk``  750 ps  1,414.1 ps                22.2 ps
-   ``scan_out[16]``                       ``hclk``  750 ps  1,465.8 ps                20.3 ps
+   vertex stream inputs                   ``clk``   270 ps  74.1 ps                   17.4 ps
+   ``s_vtx_tready``                       ``clk``   270 ps  101.8 ps                  71.4 ps
+   ``m_rec_tready``                       ``clk``   310 ps  19.9 ps                   28.6 ps
+   record stream outputs                  ``clk``   310 ps  62.3 ps                   32.7 ps
+   ``m_bin_tready``                       ``clk``   240 ps  59.5 ps                   96.4 ps
+   bin-list stream outputs                ``clk``   240 ps  129.5 ps                  47.6 ps
+   AHB-Lite inputs, ``hresetn``           ``hclk``  1.1 ns  579.3 ps                  15.4 ps
+   AHB-Lite outputs                       ``hclk``  1.1 ns  968.3 ps                  13.1 ps
+   ``scan_in[15:0]``                      ``clk``   203 ps  179.5 ps                  20.7 ps
+   ``scan_out[15:0]``                     ``clk``   203 ps  166.0 ps                  30.8 ps
+   ``scan_in[16]``                        ``hclk``  750 ps  1,403.6 ps                21.5 ps
+   ``scan_out[16]``                       ``hclk``  750 ps  1,440.6 ps                22.0 ps
    =====================================  ========  ======  ========================  =======================
 
 These slacks are the views' own, without an input driver. The derivative's
 layout repairs hold on input paths under that same condition (run P22) and
-keeps 11 ps beyond its 5 ps margin on them (run P26), so no input group
-reads less than 16.6 ps at the fast corner, more than the 4 to 6 ps of hold
-margin that the block asks the chip to keep at its vertex inputs. Release
-1.4 takes hold cells that only padded paths out of the layout: inside the
-block the worst fast hold is +3.9 ps (S12), where release 1.3 had +16.7 ps,
-and among the outputs the AHB-Lite group fell from 18.9 to 14.1 ps; the
-release 1.3 figures are in its record (``runs/s10-release-1.3.rst``).
+keeps 6 ps beyond its 10 ps margin on them, so no input group reads less
+than 15.4 ps at the fast corner. Inside the block it keeps at least 6 ps of
+fast hold by the sign-off's timing (+8.3 ps) and by the views' own (+10.1
+ps), the margin that the chip's flat timing may take (section Port budgets).
+Release 1.4 kept only +3.9 ps inside the block (S12), which flat timing
+could read as a hold miss.
 
 Open items
 ==========
 
 ``signoff/pending`` lists every open item with its figure and cause. After
-S5 they are:
+S13 they are:
 
 * Uneven box-store order (AR-1). A full batch takes 716 cycles on the bench
   run ``uneven`` and 811 on ``adverse`` against 620. This is the one check
-  that keeps S5 from passing.
-* Cell count. 144,453 synthesized cells at two lanes against the planned
+  that keeps S13 from passing.
+* Cell count. 144,463 synthesized cells at two lanes against the planned
   80,000.
 * Stolzite-TSU-B's power. 131.9 mW by the sign-off command's power check
   (S12) against the 130.0 mW that release 1.4 set itself; the locked limits
   hold no power limit, and the figure passes them.
+* Stolzite-TSU-B of release 1.5 has had no release run, no release bars and
+  no package.
+* Hold inside the block by the views' own timing: +5.1 ps at one scan input
+  of the block (P28), where the sign-off reads +13.3 ps (section Port
+  budgets).
 
 A batch two or three behind a batch of more than 256 bin-list words may take
 longer than 620 cycles by those words beyond 256, since the read-out sends

@@ -17,7 +17,10 @@ lines, ``make views``' ``reports/timing.txt``), the hold cells named by
 after the tree, after global routing and after the eco stage, and a sign-off
 command run with ``--only slack,corners`` and its own ``--out`` on each
 layout (``build/signoff-quick``, ``build/tsu_b/signoff-quick``). Those two
-runs are not whole sign-offs. Power was not measured on either layout.
+runs are not whole sign-offs. The derivative's workload power comes from the
+command's power check alone on P29 (``--only power``, its own ``--out``,
+``build/tsu_b/signoff-power``), split by ``make power-breakdown``; the
+block's from its release run S13.
 
 The mend and its check
 ======================
@@ -91,8 +94,24 @@ ps at the worst, where release 1.4 read +3.9 ps. It cost 2,928 hold cells and
 setup path is the same scatter loop's look-ahead in bank 3. The input groups
 keep their hold in the views (vertex inputs +17.4 ps, AHB-Lite inputs +15.4
 ps, scan inputs +20.7 ps at the fast corner), since the eco stage keeps 6 ps
-beyond the 10 ps margin on input paths. Power and the sign-off's area are
-left to the derivative's release run.
+beyond the 10 ps margin on input paths. The sign-off's area is left to the
+derivative's release run.
+
+.. table:: Workload power of the derivative by group (mW; P26 from record P23, S12)
+
+   ==========  ===========  ===========
+   Group       P26 (1.4)    P29 (1.5)
+   ==========  ===========  ===========
+   memories    65.26        65.24
+   clock tree  14.30        13.79
+   registers   34.25        34.21
+   hold cells  0.34         0.75
+   logic       17.77        18.00
+   total       131.91       132.00
+   ==========  ===========  ===========
+
+The 2,928 more hold cells draw 0.41 mW more, and the total rises by 0.09 mW;
+release 1.4's target of 130.0 mW stays missed (``release_1_4_power_mw``).
 
 Noticed
 =======

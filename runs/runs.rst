@@ -97,6 +97,8 @@ is not a figure of that stage.
                                           extracted
    P29    8a98508 (TSU-B)     GDS         +14.0,     0         +10.1   not read    0          not read      P28
                                           extracted
+   S13    329f50f, run P28    sign-off,   +23.2      0         +13.3   sign-off    sign-off   25,227        S13
+          (block, 1.5)        release                                  passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
