@@ -384,13 +384,13 @@ pin-order-fails: $(PINS_FILE)
 # the hand-off package: the views and reports of the last make views, the documents that the chip team
 # works from, the open items, and checksums with the version and commit. The derivative's package carries its
 # views in tsu_b beside the block's package of the same release, which it checks against the checksum that
-# the block's release run recorded (BASE_PACKAGE_SHA256, set once that run has built it).
+# the block's release recorded: the package that make handoff built on 174a47a from S13's views.
 RELEASE = 1.5
 HANDOFF_DIR = $(BUILD)/handoff/tsu-$(RELEASE)
 HANDOFF_CONTENT = $(HANDOFF_DIR)$(if $(filter tsu_b,$(CONFIG)),/tsu_b)
 HANDOFF_DOCS = doc/integration.rst doc/interface.rst doc/specification.rst signoff/pending
 BASE_PACKAGE ?= build/handoff/tsu-$(RELEASE).tar.gz
-BASE_PACKAGE_SHA256 =
+BASE_PACKAGE_SHA256 = 747c327d9a02e7e5774135cf6431a1496f612d9014baa68c1cf3c28219bc1ba7
 .PHONY: handoff
 handoff:
 	@[ $(VIEWS_DIR)/tsu.gds -nt $(STAMPS)/final.done ] && [ -s $(REPORTS_DIR)/timing.txt ] && [ -s $(REPORTS_DIR)/ir.txt ] \

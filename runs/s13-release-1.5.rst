@@ -153,7 +153,14 @@ Hand-off package
 
 ``make release`` then built ``build/handoff/tsu-1.5.tar.gz`` (137.6 MB), whose
 ``RELEASE`` file names 329f50f "with uncommitted changes", the change being
-the record that S13 had just written to ``runs/signoff.csv``.
+the record that S13 had just written to ``runs/signoff.csv``. ``make
+handoff`` then built the package again in S13's checkout, from S13's views,
+on commit 174a47a, which holds this record, S13's recorded figures and the
+integration notes with S13's figures: ``tsu-1.5.tar.gz``, 137.6 MB, SHA-256
+747c327d9a02e7e5774135cf6431a1496f612d9014baa68c1cf3c28219bc1ba7, whose
+``RELEASE`` file names 174a47a. The derivative's release takes this package
+and checks it against that checksum. The package's checksum differs between
+builds of the same views (timestamps in the tar file and the GDS).
 
 Hold inside the block
 =====================

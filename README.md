@@ -24,28 +24,32 @@ block stays the requirements' design.
 | --- | --- |
 | ![Routed layout of the block, run P28](doc/layout.png) | ![Routed layout of the derivative, run P29](doc/layout_b.png) |
 
-Both configurations are routed and streamed to GDS, each built from a clean
-checkout and put through the whole sign-off.
+Both configurations are routed and streamed to GDS. Release 1.5 changes the
+RTL of both, so that an asynchronous fall of `hresetn` can reach no
+register without reset (specification, section Resets), and raises the
+derivative's hold-repair margin so that at least 6 ps of fast hold stay
+inside it for the chip's flat timing.
 
-* **Stolzite-TSU-B, release 1.4, is signed off.** Its release run S12
-  (`runs/s12-release-1.4.rst`) on the layout of run P26 gives SIGNOFF PASS
-  on the derivative's own locked limits: 28 checks pass and 6 have nothing
-  to judge. Release 1.4 has 3,236 hold-repair cells where 1.3 had 18,070,
-  0.34 mW of them where 1.3's drew 2.19, and 1,177 um2 less cell area
-  (`runs/p23-derivative-hold-and-power.rst`). Its power, 131.91 mW, misses
-  the release's own target of 130.0 mW, which stays open in
-  `signoff/pending`. The release bars (`signoff run signoff/tsu_b.toml
-  --release`) have not yet been applied to release 1.4; release 1.3 passed
-  them (run S11).
-* **Stolzite-TSU, release 1.1, is not signed off.** Its release run S5
-  gives SIGNOFF OPEN: 27 checks pass, and the goals check is open on the batch
-  figure of uneven replay orders (AR-1), which `signoff/pending` lists with
-  its figure and cause. Releases 1.2 to 1.4 leave the block as released: its
-  present RTL is proved equal to the synthesized netlist of release 1.1
-  (`make base-equivalence`).
+* **Stolzite-TSU, release 1.5, is not signed off.** Its release run S13
+  (`runs/s13-release-1.5.rst`) on the layout of run P28 gives SIGNOFF
+  OPEN: 27 checks pass, and the goals check is open on the batch figure of
+  uneven replay orders (AR-1), which `signoff/pending` lists with its figure
+  and cause, as in release 1.1. The sign-off reads no hold below +13.3 ps.
+* **Stolzite-TSU-B of release 1.5 is laid out (run P29) and has not had
+  its whole sign-off.** The sign-off command's slack check alone reads
+  +8.3 ps of worst hold in both modes at every corner (release 1.4: +3.9
+  ps) and +14.9 ps of setup, for 6,164 hold-repair cells
+  (`runs/p28-release-1.5-layouts.rst`); the power check alone reads 132.00
+  mW (release 1.4: 131.91). Its release run and the release bars are still
+  to come.
+* **Stolzite-TSU-B, release 1.4, is signed off** (run S12, SIGNOFF PASS on
+  its own locked limits), on the RTL before release 1.5's change; its
+  release bars were never applied.
 
-The RTL was frozen at commit d463d61 and changed for release 1.1 and for the
-derivative (specification, section RTL freeze).
+The RTL was frozen at commit d463d61 and changed for release 1.1, for the
+derivative and for release 1.5 (specification, section RTL freeze). The
+block no longer equals release 1.1's netlist; `make base-equivalence` proves
+that equality at commit e3461df and runs there alone.
 
 ## Releases
 
@@ -55,11 +59,29 @@ derivative (specification, section RTL freeze).
 | 1.1 | 12cf7df | S5 (`runs/s5-release-1.1.rst`) | P18 | SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620) |
 | 1.2 | 7c9a850 | S8 (`runs/s8-release-1.2.rst`) | P20 (Stolzite-TSU-B) | SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open; the block's 1.1 package unchanged |
 | 1.3 | da64eeb | S10 (`runs/s10-release-1.3.rst`), release bars S11 | P22 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars (S11): SIGNOFF PASS, 29 checks passed; the block's 1.1 package unchanged |
-| 1.4 | 77abede | S12 (`runs/s12-release-1.4.rst`) | P26 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars not yet run; power target of 130.0 mW open (131.91 mW); the block's 1.1 package unchanged |
+| 1.4 | 77abede | S12 (`runs/s12-release-1.4.rst`) | P26 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars not run; power target of 130.0 mW open (131.91 mW); the block's 1.1 package unchanged |
+| 1.5 | 329f50f | S13 (`runs/s13-release-1.5.rst`) | P28 (the block); P29 (Stolzite-TSU-B) | the block: SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620); Stolzite-TSU-B: no release run yet |
 
 Each release rebuilds from its commit with `make release` (`make release
-CONFIG=tsu_b` for 1.2 to 1.4). Release 1.4 recovers area and power on the
-derivative, with the RTL unchanged (`runs/p23-derivative-hold-and-power.rst`):
+CONFIG=tsu_b` for 1.2 to 1.4). Release 1.5 (`runs/p28-release-1.5-layouts.rst`,
+`runs/s13-release-1.5.rst`):
+
+* `hresetn` may fall at any time. It resets the AHB logic directly; the
+  registers and the fabric side of the crossings reset from an `hclk`
+  register an edge later, and the configuration transfer is decided from
+  it, so a fall within an edge's setup window can't hand the core a set
+  mixed from two. `make reset-paths` checks on the RTL that `hresetn`
+  reaches through logic alone only registers that it resets; it fails on
+  the RTL before the change.
+* The derivative's hold repair keeps 10 ps before routing and in the eco
+  stage, and 6 ps more on input paths, so that at least 6 ps of fast hold
+  stay inside it for the chip's flat timing: +8.3 ps by the sign-off's slack
+  check on P29, for 6,164 hold cells (release 1.4: +3.9 ps, 3,236 cells).
+* The interface and specification answer twelve questions that they left
+  open, with figures measured by `make doc-figures`.
+
+Release 1.4 recovered area and power on the derivative, with the RTL
+unchanged (`runs/p23-derivative-hold-and-power.rst`):
 
 * The hold cells, read by the endpoints that they protect (`make
   hold-breakdown`), were mostly on scan and register inputs that met hold
@@ -109,6 +131,12 @@ Release 1.2 added the derivative:
 | Release bars | not run: the command's power and IR checks stop on the locked limits' power entry for the block's box stores, which the derivative does not have (`tsu_b:power`, `tsu_b:ir` in `signoff/pending`), and the bars fail on any open item |
 | Hand-off | `build/tsu_b/handoff/tsu-1.2.tar.gz`, built by `make handoff` on commit 6031371 from S8's views (the S8 record lists its checksums): the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte, with a `RELEASE` file and SHA-256 checksums |
 
+| Item | Release 1.5, the block |
+| --- | --- |
+| Built by | `make release SIGNOFF_ARGS=--record` on a clean checkout of 329f50f, run S13: 134 minutes, of them 7,366 s in the sign-off command at three cores, beside CI for its first 25 minutes |
+| Release bars | not applied: the block carries the open item AR-1, and the bars fail on any open item |
+| Hand-off | `build/handoff/tsu-1.5.tar.gz` (SHA-256 747c327d…1ba7), built by `make handoff` on commit 174a47a from S13's views: the block's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items, with a `RELEASE` file and SHA-256 checksums; the derivative's release takes it as `BASE_PACKAGE` and checks it against this checksum (`BASE_PACKAGE_SHA256`). S13's own `make release` had built one that named 329f50f with S13's record uncommitted |
+
 | Item | Release 1.4 |
 | --- | --- |
 | Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of 77abede, run S12: 188 minutes, of them 10,387 s in the sign-off command at three cores, beside trial runs |
@@ -123,39 +151,44 @@ Release 1.2 added the derivative:
 
 ## Targets and results
 
-Figures of the block come from its release run S5 on the layout of run P18,
-and those of the derivative from its release runs S10 (release 1.3, layout
-P22) and S12 (release 1.4, layout P26; `runs/`). Stolzite-TSU-B is signed
-off; the block is not (AR-1).
+Figures of the block come from its release run S13 (release 1.5) on the
+layout of run P28, beside those of release 1.1 (S5, P18). Those of the
+derivative come from its layout P29 of release 1.5, read by the sign-off
+command's slack check alone and by the project's own reports, beside its
+release run S12 (release 1.4, layout P26; `runs/`). Stolzite-TSU-B 1.4 is
+signed off; the block is not (AR-1), and Stolzite-TSU-B 1.5 has had no
+release run.
 
-| Target | Required | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.3, S10) | Stolzite-TSU-B (1.4, S12) |
-| --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF PASS | SIGNOFF PASS |
-| Memories | 14, with two 256x32 box stores | 14 | 16, no 256x32 box store (DB-4) | 16, as 1.3 |
-| Core clock, slow corner, routed | 677.9 ps | setup met, worst +24.4 ps | setup met in both modes at all three corners, worst +25.7 ps | setup met in both modes at all three corners, worst +32.2 ps |
-| Hold, fast corner, routed | no miss | worst +15.0 ps | worst +16.7 ps | worst +3.9 ps (the repairs' 5 ps margin, no padding) |
-| Hold at the inputs (views, fast) | no miss | at least +10.5 ps | at least +15.1 ps | at least +16.6 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 2`: 192 together) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
-| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.249 ns (slow), worst load 10.65 fF | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
-| Clock skew, routed | at most 30 ps | 27.0 ps (project), 24.2 ps (sign-off) | 25.2 ps (project), 22.6 ps (sign-off) | 24.8 ps (project), 22.9 ps (sign-off) |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +90.2 ps, select +57.6 ps | loop at least +72.7 ps, select at least +54.0 ps (bank 3 +64.0 ps) | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
-| Batch figure, standard orders | at most 620 cycles | 577 | 564 | 564 |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 563 (`uneven`), 564 (`adverse`, the derivative's own worst orders) | 563, 564 |
-| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 631 and 642 against 720 and 716 | 642 (`readout`) | 642 |
-| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 | 4.000 |
-| First bin-list word after scatter end | at most 5 cycles | 5 | 5 | 5 |
-| Clock gates close when idle | 254 or more judged | 254 of 257 | 264 of 267 | 264 of 267 |
-| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,453 (reported) | 144,151 (reported) | 144,151 (reported) |
-| Placed cells | reported | not read | 170,568 | 155,670 |
-| Hold-repair cells | at most 9,000 (release 1.4) | not read | 18,070 | 3,236 |
-| Placed cell area | below 24,890 um2 (release 1.4) | not read | 24,890 um2, 67.1% | 23,713 um2, 64.8% |
-| Outline | at most 52,738 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2, 63.5% at the floorplan | 52,737.5 um2, as 1.3 |
-| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 233 | as 1.3 |
-| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% | 99.92%, 99.80% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Static IR drop | at most 2% per rail | 1.33% | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
-| Power | reported; at most 130.0 mW (release 1.4) | 118.8 mW (estimate) | 133.7 mW, 65.3 mW of it in the memories (sign-off, estimate) | 131.91 mW, 65.3 mW of it in the memories (sign-off, estimate): **open** against 130.0 |
-| Other sign-off checks | pass | pass | pass | pass |
+| Target | Required | Stolzite-TSU (1.5, S13) | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.5, P29, slack check) | Stolzite-TSU-B (1.4, S12) |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF OPEN on AR-1 | not run | SIGNOFF PASS |
+| Memories | 14, with two 256x32 box stores | 14 | 14 | 16, no 256x32 box store (DB-4) | 16 |
+| Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +23.2 ps | worst +24.4 ps | worst +14.9 ps | worst +32.2 ps |
+| Hold, routed, both modes and all corners | no miss | worst +13.3 ps | worst +15.0 ps | worst +8.3 ps | worst +3.9 ps |
+| Hold inside the block for flat timing (signoff help closing) | at least 6 ps (release 1.5) | +13.3 ps by the sign-off; +5.1 ps by the views' own timing (P28) | +15.0 ps | +8.3 ps by the sign-off; +10.1 ps by the views' own timing | +3.9 ps: a miss |
+| Hold at the inputs (views, fast) | no miss | at least +5.1 ps (scan), +6.1 ps (vertex) | at least +10.5 ps | at least +15.4 ps | at least +16.6 ps |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn) | 0 and 0 (111 of 551 windows drawn, and two further draws) | router 0 (routed gate); DRC not run | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
+| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.275 ns, worst load 10.6 fF | no pin over; worst slew 0.209 ns | not read | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
+| Clock skew, routed | at most 30 ps | 26.2 ps (project), 24.4 ps (sign-off) | 27.0 ps (project), 24.2 ps (sign-off) | 26.9 ps (eco stage) | 24.8 ps (project), 22.9 ps (sign-off) |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +82.5 ps, select at least +73.5 ps | loop at least +90.2 ps, select +57.6 ps | not read | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
+| Batch figure, standard orders | at most 620 cycles | 577 | 577 | 564 (bench) | 564 |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 716, 811: open | 563, 564 (bench) | 563, 564 |
+| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 642 (`readout`) against 716 | 631 and 642 against 720 and 716 | 642 (bench) | 642 |
+| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 | 4.000 (bench) | 4.000 |
+| First bin-list word after scatter end | at most 5 cycles | 5 | 5 | 5 (bench) | 5 |
+| Clock gates close when idle | 254 or more judged | 254 of 257 | 254 of 257 | 264 of 267 (bench) | 264 of 267 |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,463 (reported) | 144,453 (reported) | 144,003 (synthesis log) | 144,151 (reported) |
+| Placed cells | reported | 174,301 | 173,803 | 160,658 (own count) | 155,670 |
+| Hold-repair cells | at most 9,000 (release 1.4, the derivative) | 19,885 | 18,528 (rebuild at 77abede) | 6,164 | 3,236 |
+| Placed cell area | below 24,890 um2 (release 1.4, the derivative) | 25,227 um2, 66.9% | 25,175 um2, 66.8% | 24,064 um2 (own count) | 23,713 um2, 64.8% |
+| Outline | at most 52,738 um2 | 52,737.5 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2 | 52,737.5 um2 |
+| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 234 | 1,943 or 1,944 flops, and 233 | as the block | 1,931 or 1,932 flops, and 233 |
+| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% | not run | 99.92%, 99.80% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | 30 of 30, 20 of 20 |
+| Static IR drop | at most 2% per rail | 1.44% (sign-off); VDD 1.36%, VSS 1.66% by the project's report | 1.33% | not run | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
+| Power | reported; at most 130.0 mW (release 1.4, the derivative) | 119.1 mW, 50.4 mW of it in the memories (sign-off, estimate) | 118.8 mW (estimate) | 132.00 mW, 65.2 mW of it in the memories (power check alone, estimate): above 130.0 | 131.91 mW, 65.3 mW of it in the memories (sign-off, estimate): **open** against 130.0 |
+| `hresetn` reaches only registers that it resets | no path through logic alone to a clock-gate enable or an unreset register (release 1.5) | passes (`make reset-paths`) | fails: the configuration hold register | passes | fails |
+| Other sign-off checks | pass | pass | pass | not run | pass |
 
 ## Using the repository
 
@@ -166,7 +199,10 @@ versions. The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage
+It first checks both configurations' RTL for paths through logic alone
+from `hresetn` to registers that it does not reset (`make reset-paths`, and
+`make reset-paths-fails` on the RTL before release 1.5, which must fail).
+It then runs the sign-off command's lock, design, bench, mutant and coverage
 checks of both configurations beside the block's layout flow to GDS and the
 derivative's flow through placement, with the cycle model's self-test
 against the bench runs of both, then the early sign-off checks on the
@@ -175,12 +211,10 @@ share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, then the goals, whose outline
 figures come from the final layout, and last the dry-run check of both
-configurations and its failing case. It took 34 minutes on 15 cores with an
-empty HOME for commit ecd735f, on a clean checkout and beside a DRC draw of
-the sign-off command, and its flow builds the block's layout of the present
-RTL and the derivative's through placement (P26's). Two earlier starts
-beside the release run S12 were stopped by the project's memory guard
-(`runs/s12-release-1.4.rst`).
+configurations and its failing case. It took 25 minutes on 15 cores with an
+empty HOME for commit 7132c51, on a clean checkout and beside the release
+run S13, and its flow builds the block's layout of the present RTL (P28's)
+and the derivative's through placement (P29's).
 
 `CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
 `build/tsu_b` and signs off with `signoff/tsu_b.toml`.
@@ -189,16 +223,18 @@ beside the release run S12 were stopped by the project's memory guard
 whole sign-off in both modes and the project's checks
 (`make signoff SIGNOFF_ARGS=--record` also writes the figures to
 `runs/signoff.csv`), and `make release` adds the hand-off package. From a
-clean checkout the release took 2 h 41 min with three cores and at most
-33.3 GB of the machine's memory for the block (S5), and 2 h 37 min and at
-most 27.5 GB for the derivative (S10; S12 took 3 h 8 min beside other
-runs); it runs outside CI.
+clean checkout the release took 2 h 14 min with three cores for the block
+(S13; S5 took 2 h 41 min and at most 33.3 GB of the machine's memory), and
+2 h 37 min and at most 27.5 GB for the derivative (S10; S12 took 3 h 8 min
+beside other runs); it runs outside CI.
 
 | Target | Result |
 | --- | --- |
 | `make cases` | the bench vectors in `tests/cases`, from the reference model |
 | `make model` | the self-tests of the reference model and of the cycle model of replay |
 | `make bench` | the twelve bench runs in the simulator |
+| `make reset-paths` | the check that `hresetn` reaches through logic alone only registers that it resets, on the RTL flattened by Yosys (`scripts/reset_paths.py`; `make reset-paths-fails` shows it failing on the RTL before release 1.5) |
+| `make doc-figures` | figures that the interface and specification state, measured on the RTL by `scripts/doc_figures_tb.sv` in the simulator: record latency, survivors taken while `m_rec_tready` is low, and the first configuration landing after `hresetn` rises; it checks nothing and runs outside CI |
 | `make synth`, `make outline` | the netlist, and the outline derived from it |
 | `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the layout stages, each saved, rerun when their inputs change; `eco` repairs slew, load, clock skew and timing on the routed database with extracted wires |
 | `make views` | LEF, netlist, GDS, the SDC of each mode, Liberty and SPEF at the slow and fast corners, the pin order, and the timing and IR reports (`doc/integration.rst`) |
@@ -207,12 +243,12 @@ runs); it runs outside CI.
 | `make scan-shift`, `make reset-x` | scan shift through every chain, four-state reset of the routed netlist |
 | `make signoff` | the whole sign-off and the project's checks, and the IR report again on the sign-off workload's power |
 | `make release` | `make signoff`, then `make handoff` |
-| `make handoff` | the hand-off package `build/handoff/tsu-1.1.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `tsu-1.4.tar.gz` (`tsu-1.2` and `tsu-1.3` before it), which also takes the 1.1 package from `BASE_PACKAGE` after checking it |
+| `make handoff` | the hand-off package `build/handoff/tsu-1.5.tar.gz` from the last `make views`: views, reports, the integration, interface and specification documents, the open items, and SHA-256 checksums with the version and commit; with `CONFIG=tsu_b`, `build/tsu_b/handoff/tsu-1.5.tar.gz`, which also takes the block's package of the same release from `BASE_PACKAGE` after checking it against the checksum recorded for it (`BASE_PACKAGE_SHA256`) |
 | `make dry-run-check` | a dry run of the sign-off, the release and CI with the sign-off command replaced by a marker: it fails if anything runs or any file under the build folder changes (`make dry-run-check-fails` shows it failing on the sign-off recipe of release 1.2) |
 | `make hold-breakdown` | the hold-repair cells of the layout by the endpoints that they protect and the stage that added them, with those endpoints' hold with and without them, estimated and extracted, at both corners (`build/tsu_b/hold-breakdown/tables.rst` for the derivative) |
 | `make power-breakdown` | the workload power of a sign-off run (`POWER_RUN`, by default the last whole run) by group, kind and threshold voltage |
 | `make picture` | `doc/layout.png` from the final layout (`doc/layout_b.png` for the derivative) |
-| `make base-equivalence` | release 1.1's synthesized netlist rebuilt from its commit, its hash checked, and the block's present RTL proved equal to it |
+| `make base-equivalence` | at commit e3461df only: release 1.1's synthesized netlist rebuilt from its commit, its hash checked, and the block's RTL proved equal to it; elsewhere it stops at once, since release 1.5 changed the RTL |
 
 Build results go to `build/`. Stages are rerun when the content of their
 inputs changes.
@@ -244,11 +280,11 @@ inputs changes.
   the 14 of the requirements, and the hand-off meets 620 on every order
   searched only with a 64-box queue a batch and bank, beyond the cell ceiling
   and without a bound (specification, section Replay bandwidth). This alone
-  keeps S5 from SIGNOFF PASS. Stolzite-TSU-B is the memory option that meets
-  it.
-* Cell count: 144,453 synthesized cells at two lanes against the estimate of
+  keeps S13, as S5 before it, from SIGNOFF PASS. Stolzite-TSU-B is the memory
+  option that meets it.
+* Cell count: 144,463 synthesized cells at two lanes against the estimate of
   80,000, reported as it is, and above the 110,000 cells that the sign-off
-  command fits in one level on this machine; S5 ran at three cores. One lane
+  command fits in one level on this machine; S13 ran at three cores. One lane
   would come nearer the estimate (about 134,000 against 154,000 in the count
   of run P1), but it accepts a batch of 256 primitives in no fewer than 512
   cycles and so cannot meet the batch figure; two lanes stay (specification,
@@ -256,8 +292,18 @@ inputs changes.
 * Timing the `shift` mode in OpenSTA leaves the registers behind the clock
   gates untimed, since OpenSTA passes no rising edge through a gate whose SE
   is held at 1; the sign-off command times them (`doc/integration.rst`).
-* Release bars: release 1.1 carries the open items above, so the release
-  bars of the sign-off command were not applied to it.
+* Release bars: the block's releases carry the open items above, so the
+  release bars of the sign-off command were not applied to them.
+* Stolzite-TSU-B of release 1.5 (P29) has had only the sign-off command's
+  slack check and the project's own reports: its release run (`make release
+  CONFIG=tsu_b SIGNOFF_ARGS=--record` with the block's 1.5 package as
+  `BASE_PACKAGE`), its release bars and its package are still to come.
+* Hold inside the block by the hand-off views' own timing: P28 reads +5.1 ps
+  at one scan input of the block (`g_bank[1].u_bank.queue[13][15]`), where
+  the sign-off reads no hold below +13.3 ps and the eco stage, timing both
+  corners in one session, read +12.4 ps. Timed flat on the views'
+  parasitics, the chip could read a miss there (integration notes, section
+  Port budgets). The block's eco stage was not changed for it.
 * Stolzite-TSU-B departs from the requirements' memories (16 instead of 14,
   no 256x32 box store) and is offered as a memory option that the chip team
   must accept (DB-4, DB-5). Its own locked limits give power for its own
@@ -272,10 +318,12 @@ inputs changes.
   mW, are set by the frozen RTL's enables and clock gates; clock gating of
   the enable registers by synthesis was not tried.
 * Release 1.4's release bars (`signoff run signoff/tsu_b.toml --release` on
-  P26) have not been run.
+  P26) were never run.
 
 Figures in this README come from the release runs S5 on commit 12cf7df
-(release 1.1), S10 on commit da64eeb (release 1.3) and S12 on commit 77abede
-(release 1.4), and from the layout runs P18, P22 and P26. The commits after
-77abede add S12's recorded figures, the records of release 1.4, the
-integration notes' figures of S12 and this README.
+(release 1.1), S12 on commit 77abede (release 1.4) and S13 on commit
+329f50f (release 1.5, the block), from the layout runs P18, P26, P28 and
+P29, and from the sign-off command's slack and power checks on P29 alone
+(`runs/p28-release-1.5-layouts.rst`). The commits after 329f50f add S13's
+recorded figures, the records of release 1.5, the documents' figures of S13
+and P29, and this README.
