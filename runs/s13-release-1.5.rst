@@ -148,6 +148,17 @@ write-address select at least +73.5 ps, bank 3), the scan shift test through
 all 17 chains, the four-state reset of the routed netlist, the routed gate
 and the floorplan check.
 
+DRC windows
+===========
+
+The deck runs on 111 of the die's 551 windows a run. A draw with ``--seed 4``
+on the same layout (``signoff run signoff/tsu.toml --only drc --seed 4``,
+its own ``--out``, 2,092 s beside CI) passed as well: 0 violations, 58,267
+markers in the 14 rules that stock blocks break too, which the command does
+not judge. ``scripts/drc_windows.py`` lists both draws' windows in
+``runs/drc-windows-1.5.tsv``: 30 in common, 192 distinct windows of P28
+together.
+
 Hand-off package
 ================
 

@@ -167,7 +167,7 @@ release run.
 | Hold, routed, both modes and all corners | no miss | worst +13.3 ps | worst +15.0 ps | worst +8.3 ps | worst +3.9 ps |
 | Hold inside the block for flat timing (signoff help closing) | at least 6 ps (release 1.5) | +13.3 ps by the sign-off; +5.1 ps by the views' own timing (P28) | +15.0 ps | +8.3 ps by the sign-off; +10.1 ps by the views' own timing | +3.9 ps: a miss |
 | Hold at the inputs (views, fast) | no miss | at least +5.1 ps (scan), +6.1 ps (vertex) | at least +10.5 ps | at least +15.4 ps | at least +16.6 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn) | 0 and 0 (111 of 551 windows drawn, and two further draws) | router 0 (routed gate); DRC not run | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 4`: 192 together, `runs/drc-windows-1.5.tsv`) | 0 and 0 (111 of 551 windows drawn, and two further draws) | router 0 (routed gate); DRC not run | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
 | Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.275 ns, worst load 10.6 fF | no pin over; worst slew 0.209 ns | not read | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
 | Clock skew, routed | at most 30 ps | 26.2 ps (project), 24.4 ps (sign-off) | 27.0 ps (project), 24.2 ps (sign-off) | 26.9 ps (eco stage) | 24.8 ps (project), 22.9 ps (sign-off) |
 | Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +82.5 ps, select at least +73.5 ps | loop at least +90.2 ps, select +57.6 ps | not read | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
@@ -212,9 +212,9 @@ timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, then the goals, whose outline
 figures come from the final layout, and last the dry-run check of both
 configurations and its failing case. It took 25 minutes on 15 cores with an
-empty HOME for commit 7132c51, on a clean checkout and beside the release
-run S13, and its flow builds the block's layout of the present RTL (P28's)
-and the derivative's through placement (P29's).
+empty HOME for commit 3b970a1, on a clean checkout and beside a DRC draw
+of the sign-off command, and its flow builds the block's layout of the
+present RTL (P28's) and the derivative's through placement (P29's).
 
 `CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
 `build/tsu_b` and signs off with `signoff/tsu_b.toml`.
