@@ -211,7 +211,7 @@ share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, then the goals, whose outline
 figures come from the final layout, and last the dry-run check of both
-configurations and its failing case. It took 25 minutes on 15 cores with an
+configurations and its failing case. It took 23 minutes on 15 cores with an
 empty HOME for commit 3b970a1, on a clean checkout and beside a DRC draw
 of the sign-off command, and its flow builds the block's layout of the
 present RTL (P28's) and the derivative's through placement (P29's).
