@@ -320,12 +320,9 @@ must accept its 16 memories in place of the requirements' 14, with no
 abstract's outline, supplies, clocks, resets, port budgets, registers and
 scan chains are those of the block, and this manual holds for it except as
 below. Release 1.5 of the derivative has the same RTL change as the block
-and keeps 10 ps of hold margin in its layout, run P29, which has been
-checked by the sign-off command's slack check alone; its release run has not
-been made, so its views are those of ``make views`` on P29 and no package of
-it exists. The last signed-off derivative is release 1.4 (layout P26,
-release run S12, SIGNOFF PASS on its own locked limits), on the RTL before
-release 1.5's change (``runs/``).
+and keeps 10 ps of hold margin in its layout, run P29, which its release run
+S14 signs off (SIGNOFF PASS on its own locked limits; ``runs/``). Release 1.4
+(layout P26, release run S12) is on the RTL before release 1.5's change.
 
 .. table:: What differs for the chip
 
@@ -340,29 +337,31 @@ release 1.5's change (``runs/``).
                          lists)                        copies, ``u_store`` in each
                                                        bank's ``g_copy.u_copy``)
    Memory area           9,174 um2                     9,595 um2                     9,595 um2
-   Views                 ``tsu-1.5`` package,          ``build/tsu_b/flow/export``   ``tsu_b`` in the ``tsu-1.4``
-                         ``build/flow/export``         (no package yet); the same    package
-                                                       file names and top module
-                                                       ``tsu``
-   Setup, slow corner    +23.2 ps (S13)                +14.9 ps (P29, slack check)   +32.2 ps (S12)
-   Hold, worst, both     +13.3 ps (S13)                +8.3 ps (P29, slack check),   +3.9 ps (S12), at a box
+   Views                 ``tsu-1.5`` package,          ``tsu_b`` in the              ``tsu_b`` in the ``tsu-1.4``
+                         ``build/flow/export``         derivative's ``tsu-1.5``      package
+                                                       package,
+                                                       ``build/tsu_b/flow/export``;
+                                                       the same file names and top
+                                                       module ``tsu``
+   Setup, slow corner    +23.2 ps (S13)                +14.9 ps (S14)                +32.2 ps (S12)
+   Hold, worst, both     +13.3 ps (S13)                +8.3 ps (S14),                +3.9 ps (S12), at a box
    modes and corners                                   at a memory data pin of the   copy's data pin
                                                        record FIFO
    Hold, fast, views'    +5.1 ps inside, +6.1 ps at    +10.1 ps inside, +15.4 ps at  not read
    own timing            the vertex inputs (P28)       the AHB-Lite inputs (P29)
    Hold-repair cells     19,885                        6,164                         3,236
-   Clock insertion,      246, 183, 150 ps (S13)        not read                      261, 199, 165 ps (S12)
+   Clock insertion,      246, 183, 150 ps (S13)        249, 193, 163 ps (S14)        261, 199, 165 ps (S12)
    ``clk`` (slow,
    typical, fast)
-   Clock insertion,      143, 104, 84 ps (S13)         not read                      118, 86, 69 ps (S12)
+   Clock insertion,      143, 104, 84 ps (S13)         159, 116, 94 ps (S14)         118, 86, 69 ps (S12)
    ``hclk``
    Power (est.)          119.1 mW, 50.4 mW in the      132.0 mW, 65.2 mW in the      131.9 mW, 65.3 mW in the
-                         memories (S13)                memories (P29, power check)   memories (S12)
-   IR drop (est.)        1.44% (S13)                   not read                      1.51% by the sign-off
-                                                                                     command (S12)
+                         memories (S13)                memories (S14)                memories (S12)
+   IR drop (est.)        1.44% (S13)                   1.50% by the sign-off         1.51% by the sign-off
+                                                       command (S14)                 command (S12)
    Batch figure          716 (``uneven``), 811         563 (``uneven``), 564         563, 564
                          (``adverse``)                 (``adverse``)
-   Sign-off              SIGNOFF OPEN on AR-1 (S13)    not run                       SIGNOFF PASS (S12)
+   Sign-off              SIGNOFF OPEN on AR-1 (S13)    SIGNOFF PASS (S14)            SIGNOFF PASS (S12)
    ====================  ============================  ============================  ============================
 
 The timing views of the derivative are written as the block's, one mode and
@@ -370,7 +369,7 @@ corner a session, from the same constraints. Its memory power rests on the
 same 1.5 mW a memory beyond its Liberty power that its locked limits give,
 for 16 memories, so the difference in memory power is an estimate as well.
 
-.. table:: Port budgets of Stolzite-TSU-B 1.5 in the ``func`` mode (views of P29)
+.. table:: Port budgets of Stolzite-TSU-B 1.5 in the ``func`` mode (views of S14, layout P29)
 
    =====================================  ========  ======  ========================  =======================
    Ports                                  Clock     Budget  Setup slack, slow corner  Hold slack, fast corner
@@ -402,18 +401,16 @@ Open items
 ==========
 
 ``signoff/pending`` lists every open item with its figure and cause. After
-S13 they are:
+S13 and S14 they are:
 
 * Uneven box-store order (AR-1). A full batch takes 716 cycles on the bench
   run ``uneven`` and 811 on ``adverse`` against 620. This is the one check
   that keeps S13 from passing.
 * Cell count. 144,463 synthesized cells at two lanes against the planned
   80,000.
-* Stolzite-TSU-B's power. 131.9 mW by the sign-off command's power check
-  (S12) against the 130.0 mW that release 1.4 set itself; the locked limits
+* Stolzite-TSU-B's power. 132.0 mW by the sign-off command's power check
+  (S14) against the 130.0 mW that release 1.4 set itself; the locked limits
   hold no power limit, and the figure passes them.
-* Stolzite-TSU-B of release 1.5 has had no release run, no release bars and
-  no package.
 * Hold inside the block by the views' own timing: +5.1 ps at one scan input
   of the block (P28), where the sign-off reads +13.3 ps (section Port
   budgets).

@@ -68,9 +68,9 @@ Layouts
 give the rows marked so.
 
 The own count is every standard cell of the final database but fill, decap
-and tap cells, and their area; the sign-off command's placement check counts
-otherwise (S12: 155,670 cells, 23,713 um2 on P26), so the derivative's area
-before and after will be compared by that check in its release run.
+and tap cells, and their area. The derivative's release run S14 read the same
+figures for P29 (160,658 cells, 24,064 um2; S12 on P26: 155,670 cells,
+23,713 um2; ``runs/s14-release-1.5-derivative.rst``).
 
 Sign-off readings of hold
 -------------------------
@@ -94,8 +94,7 @@ ps at the worst, where release 1.4 read +3.9 ps. It cost 2,928 hold cells and
 setup path is the same scatter loop's look-ahead in bank 3. The input groups
 keep their hold in the views (vertex inputs +17.4 ps, AHB-Lite inputs +15.4
 ps, scan inputs +20.7 ps at the fast corner), since the eco stage keeps 6 ps
-beyond the 10 ps margin on input paths. The sign-off's area is left to the
-derivative's release run.
+beyond the 10 ps margin on input paths. The sign-off's area is that of S14.
 
 .. table:: Workload power of the derivative by group (mW; P26 from record P23, S12)
 

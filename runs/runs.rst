@@ -99,6 +99,8 @@ is not a figure of that stage.
                                           extracted
    S13    329f50f, run P28    sign-off,   +23.2      0         +13.3   sign-off    sign-off   25,227        S13
           (block, 1.5)        release                                  passed      passed
+   S14    b03fc26, run P29    sign-off,   +14.9      0         +8.3    sign-off    sign-off   24,064        S14
+          (TSU-B, 1.5)        release                                  passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter
