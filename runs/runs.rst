@@ -101,6 +101,8 @@ is not a figure of that stage.
           (block, 1.5)        release                                  passed      passed
    S14    b03fc26, run P29    sign-off,   +14.9      0         +8.3    sign-off    sign-off   24,064        S14
           (TSU-B, 1.5)        release                                  passed      passed
+   S15    79210a5, run P29    release     +14.9      0         +8.3    sign-off    sign-off   24,064        S14
+          (TSU-B, 1.5)        bars                                     passed      passed
    =====  ==================  ==========  =========  ========  ======  ==========  =========  ============  ==========
 
 Runs R1 to R5 are searches on the cycle model of replay and scatter

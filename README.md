@@ -35,16 +35,14 @@ inside it for the chip's flat timing.
   OPEN: 27 checks pass, and the goals check is open on the batch figure of
   uneven replay orders (AR-1), which `signoff/pending` lists with its figure
   and cause, as in release 1.1. The sign-off reads no hold below +13.3 ps.
-* **Stolzite-TSU-B of release 1.5 is laid out (run P29) and has not had
-  its whole sign-off.** The sign-off command's slack check alone reads
-  +8.3 ps of worst hold in both modes at every corner (release 1.4: +3.9
-  ps) and +14.9 ps of setup, for 6,164 hold-repair cells
-  (`runs/p28-release-1.5-layouts.rst`); the power check alone reads 132.00
-  mW (release 1.4: 131.91). Its release run and the release bars are still
-  to come.
-* **Stolzite-TSU-B, release 1.4, is signed off** (run S12, SIGNOFF PASS on
-  its own locked limits), on the RTL before release 1.5's change; its
-  release bars were never applied.
+* **Stolzite-TSU-B, release 1.5, is signed off.** Its release run S14
+  (`runs/s14-release-1.5-derivative.rst`) on the layout of run P29 gives
+  SIGNOFF PASS on its own locked limits, 28 checks passed, and the release
+  bars (run S15) pass as well: SIGNOFF PASS, 29 checks. It keeps +8.3 ps of worst hold in both
+  modes at every corner (release 1.4: +3.9 ps), for 6,164 hold-repair cells,
+  24,064 um2 of cells and 132.00 mW (release 1.4: 3,236 cells, 23,713 um2,
+  131.91 mW); release 1.4's own power target of 130.0 mW, which its locked
+  limits do not hold, stays missed (`signoff/pending`).
 
 The RTL was frozen at commit d463d61 and changed for release 1.1, for the
 derivative and for release 1.5 (specification, section RTL freeze). The
@@ -60,11 +58,11 @@ that equality at commit e3461df and runs there alone.
 | 1.2 | 7c9a850 | S8 (`runs/s8-release-1.2.rst`) | P20 (Stolzite-TSU-B) | SIGNOFF FAIL: 25 checks pass, the gate-level check failed on a fault of the bench's own count of box-copy reads before reset (fixed; the check passed alone on the same layout in run S9), and power and IR are open; the block's 1.1 package unchanged |
 | 1.3 | da64eeb | S10 (`runs/s10-release-1.3.rst`), release bars S11 | P22 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars (S11): SIGNOFF PASS, 29 checks passed; the block's 1.1 package unchanged |
 | 1.4 | 77abede | S12 (`runs/s12-release-1.4.rst`) | P26 (Stolzite-TSU-B) | SIGNOFF PASS, 28 checks passed; release bars not run; power target of 130.0 mW open (131.91 mW); the block's 1.1 package unchanged |
-| 1.5 | 329f50f | S13 (`runs/s13-release-1.5.rst`) | P28 (the block); P29 (Stolzite-TSU-B) | the block: SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620); Stolzite-TSU-B: no release run yet |
+| 1.5 | 329f50f (the block), b03fc26 (Stolzite-TSU-B) | S13 (`runs/s13-release-1.5.rst`); S14, release bars S15 (`runs/s14-release-1.5-derivative.rst`) | P28 (the block); P29 (Stolzite-TSU-B) | the block: SIGNOFF OPEN, 27 checks passed, goals open on AR-1 (716 and 811 cycles against 620); Stolzite-TSU-B: SIGNOFF PASS, 28 checks passed; release bars (S15): SIGNOFF PASS, 29 checks passed; power target of 130.0 mW open (132.00 mW) |
 
 Each release rebuilds from its commit with `make release` (`make release
-CONFIG=tsu_b` for 1.2 to 1.4). Release 1.5 (`runs/p28-release-1.5-layouts.rst`,
-`runs/s13-release-1.5.rst`):
+CONFIG=tsu_b` for 1.2 to 1.4 and for Stolzite-TSU-B of 1.5). Release 1.5 (`runs/p28-release-1.5-layouts.rst`,
+`runs/s13-release-1.5.rst`, `runs/s14-release-1.5-derivative.rst`):
 
 * `hresetn` may fall at any time. It resets the AHB logic directly; the
   registers and the fabric side of the crossings reset from an `hclk`
@@ -75,8 +73,8 @@ CONFIG=tsu_b` for 1.2 to 1.4). Release 1.5 (`runs/p28-release-1.5-layouts.rst`,
   the RTL before the change.
 * The derivative's hold repair keeps 10 ps before routing and in the eco
   stage, and 6 ps more on input paths, so that at least 6 ps of fast hold
-  stay inside it for the chip's flat timing: +8.3 ps by the sign-off's slack
-  check on P29, for 6,164 hold cells (release 1.4: +3.9 ps, 3,236 cells).
+  stay inside it for the chip's flat timing: +8.3 ps by S14, for 6,164
+  hold cells (release 1.4: +3.9 ps, 3,236 cells).
 * The interface and specification answer twelve questions that they left
   open, with figures measured by `make doc-figures`.
 
@@ -131,6 +129,12 @@ Release 1.2 added the derivative:
 | Release bars | not run: the command's power and IR checks stop on the locked limits' power entry for the block's box stores, which the derivative does not have (`tsu_b:power`, `tsu_b:ir` in `signoff/pending`), and the bars fail on any open item |
 | Hand-off | `build/tsu_b/handoff/tsu-1.2.tar.gz`, built by `make handoff` on commit 6031371 from S8's views (the S8 record lists its checksums): the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte, with a `RELEASE` file and SHA-256 checksums |
 
+| Item | Release 1.5, Stolzite-TSU-B |
+| --- | --- |
+| Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of b03fc26, run S14: 132 minutes, of them 7,219 s in the sign-off command at three cores |
+| Release bars | run S15, `signoff run signoff/tsu_b.toml --release -j 3` on the same checkout and layout with S14's record committed (79210a5): SIGNOFF PASS, 29 passed, the record check among them; 6,943 s, beside CI and a DRC draw |
+| Hand-off | `build/tsu_b/handoff/tsu-1.5.tar.gz` (SHA-256 c41f0fdb…e1ed), built by `make handoff CONFIG=tsu_b` on commit e5e6060 from S14's views: the derivative's merged GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of both modes, pin order, timing and IR reports, documents and open items in `tsu_b/`, and `tsu-1.5.tar.gz`, the block's package of release 1.5, byte for byte (checked against `BASE_PACKAGE_SHA256`: OK), with a `RELEASE` file and SHA-256 checksums; S14's own `make release` had built one that named b03fc26 with S14's record uncommitted |
+
 | Item | Release 1.5, the block |
 | --- | --- |
 | Built by | `make release SIGNOFF_ARGS=--record` on a clean checkout of 329f50f, run S13: 134 minutes, of them 7,366 s in the sign-off command at three cores, beside CI for its first 25 minutes |
@@ -153,42 +157,40 @@ Release 1.2 added the derivative:
 
 Figures of the block come from its release run S13 (release 1.5) on the
 layout of run P28, beside those of release 1.1 (S5, P18). Those of the
-derivative come from its layout P29 of release 1.5, read by the sign-off
-command's slack check alone and by the project's own reports, beside its
-release run S12 (release 1.4, layout P26; `runs/`). Stolzite-TSU-B 1.4 is
-signed off; the block is not (AR-1), and Stolzite-TSU-B 1.5 has had no
-release run.
+derivative come from its release run S14 (release 1.5) on the layout of
+run P29, beside those of S12 (release 1.4, layout P26; `runs/`).
+Stolzite-TSU-B is signed off; the block is not (AR-1).
 
-| Target | Required | Stolzite-TSU (1.5, S13) | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.5, P29, slack check) | Stolzite-TSU-B (1.4, S12) |
+| Target | Required | Stolzite-TSU (1.5, S13) | Stolzite-TSU (1.1, S5) | Stolzite-TSU-B (1.5, S14) | Stolzite-TSU-B (1.4, S12) |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF OPEN on AR-1 | not run | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on AR-1 | SIGNOFF OPEN on AR-1 | SIGNOFF PASS (S14); release bars (S15): SIGNOFF PASS, 29 checks passed; power target of 130.0 mW open (132.00 mW) | SIGNOFF PASS |
 | Memories | 14, with two 256x32 box stores | 14 | 14 | 16, no 256x32 box store (DB-4) | 16 |
 | Core clock, slow corner, routed | 677.9 ps | setup met in both modes at all three corners, worst +23.2 ps | worst +24.4 ps | worst +14.9 ps | worst +32.2 ps |
 | Hold, routed, both modes and all corners | no miss | worst +13.3 ps | worst +15.0 ps | worst +8.3 ps | worst +3.9 ps |
 | Hold inside the block for flat timing (signoff help closing) | at least 6 ps (release 1.5) | +13.3 ps by the sign-off; +5.1 ps by the views' own timing (P28) | +15.0 ps | +8.3 ps by the sign-off; +10.1 ps by the views' own timing | +3.9 ps: a miss |
 | Hold at the inputs (views, fast) | no miss | at least +5.1 ps (scan), +6.1 ps (vertex) | at least +10.5 ps | at least +15.4 ps | at least +16.6 ps |
-| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 4`: 192 together, `runs/drc-windows-1.5.tsv`) | 0 and 0 (111 of 551 windows drawn, and two further draws) | router 0 (routed gate); DRC not run | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
-| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.275 ns, worst load 10.6 fF | no pin over; worst slew 0.209 ns | not read | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
-| Clock skew, routed | at most 30 ps | 26.2 ps (project), 24.4 ps (sign-off) | 27.0 ps (project), 24.2 ps (sign-off) | 26.9 ps (eco stage) | 24.8 ps (project), 22.9 ps (sign-off) |
-| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +82.5 ps, select at least +73.5 ps | loop at least +90.2 ps, select +57.6 ps | not read | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
-| Batch figure, standard orders | at most 620 cycles | 577 | 577 | 564 (bench) | 564 |
-| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 716, 811: open | 563, 564 (bench) | 563, 564 |
-| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 642 (`readout`) against 716 | 631 and 642 against 720 and 716 | 642 (bench) | 642 |
-| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 | 4.000 (bench) | 4.000 |
-| First bin-list word after scatter end | at most 5 cycles | 5 | 5 | 5 (bench) | 5 |
-| Clock gates close when idle | 254 or more judged | 254 of 257 | 254 of 257 | 264 of 267 (bench) | 264 of 267 |
-| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,463 (reported) | 144,453 (reported) | 144,003 (synthesis log) | 144,151 (reported) |
-| Placed cells | reported | 174,301 | 173,803 | 160,658 (own count) | 155,670 |
+| Router and DRC violations | none | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 4`: 192 together, `runs/drc-windows-1.5.tsv`) | 0 and 0 (111 of 551 windows drawn, and two further draws) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 5`: 195 together, `runs/drc-windows-1.5-tsu_b.tsv`) | 0 and 0 (111 of 551 windows drawn, and a draw with `--seed 3`: 190 together) |
+| Slew and capacitance | 0.32 ns and 23.04 fF | no pin over; worst slew 0.275 ns, worst load 10.6 fF | no pin over; worst slew 0.209 ns | no pin over; worst slew 0.276 ns, worst load 11.92 fF | no pin over; worst slew 0.248 ns, worst load 10.44 fF |
+| Clock skew, routed | at most 30 ps | 26.2 ps (project), 24.4 ps (sign-off) | 27.0 ps (project), 24.2 ps (sign-off) | 26.9 ps (project), 23.9 ps (sign-off) | 24.8 ps (project), 22.9 ps (sign-off) |
+| Scatter loop in one cycle (DR-7) | one cycle, no bypass | loop at least +82.5 ps, select at least +73.5 ps | loop at least +90.2 ps, select +57.6 ps | loop at least +117.4 ps (bank 1), select at least +38.6 ps (bank 3) | loop at least +94.2 ps, select at least +60.2 ps (bank 3) |
+| Batch figure, standard orders | at most 620 cycles | 577 | 577 | 564 | 564 |
+| Batch figure, uneven box-store words (AR-1) | at most 620 cycles | 716 (`uneven`), 811 (`adverse`): open | 716, 811: open | 563, 564 | 563, 564 |
+| Batch figure behind a long bin list (AR-2) | within the read-out allowance | 642 (`readout`) against 716 | 631 and 642 against 720 and 716 | 642 | 642 |
+| Scatter rate, sustained | at least 4.0 pairs a cycle | 4.000 | 4.000 | 4.000 | 4.000 |
+| First bin-list word after scatter end | at most 5 cycles | 5 | 5 | 5 | 5 |
+| Clock gates close when idle | 254 or more judged | 254 of 257 | 254 of 257 | 264 of 267 | 264 of 267 |
+| Synthesized cells, two lanes | about 80,000 (estimate); at most 160,000 | 144,463 (reported) | 144,453 (reported) | 143,987 (reported) | 144,151 (reported) |
+| Placed cells | reported | 174,301 | 173,803 | 160,658 | 155,670 |
 | Hold-repair cells | at most 9,000 (release 1.4, the derivative) | 19,885 | 18,528 (rebuild at 77abede) | 6,164 | 3,236 |
-| Placed cell area | below 24,890 um2 (release 1.4, the derivative) | 25,227 um2, 66.9% | 25,175 um2, 66.8% | 24,064 um2 (own count) | 23,713 um2, 64.8% |
+| Placed cell area | below 24,890 um2 (release 1.4, the derivative) | 25,227 um2, 66.9% | 25,175 um2, 66.8% | 24,064 um2, 65.5% | 23,713 um2, 64.8% |
 | Outline | at most 52,738 um2 | 52,737.5 um2 | 52,737.5 um2, 63.0% at the floorplan | 52,737.5 um2 | 52,737.5 um2 |
-| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 234 | 1,943 or 1,944 flops, and 233 | as the block | 1,931 or 1,932 flops, and 233 |
-| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% | not run | 99.92%, 99.80% |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not run | 30 of 30, 20 of 20 |
-| Static IR drop | at most 2% per rail | 1.44% (sign-off); VDD 1.36%, VSS 1.66% by the project's report | 1.33% | not run | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
-| Power | reported; at most 130.0 mW (release 1.4, the derivative) | 119.1 mW, 50.4 mW of it in the memories (sign-off, estimate) | 118.8 mW (estimate) | 132.00 mW, 65.2 mW of it in the memories (power check alone, estimate): above 130.0 | 131.91 mW, 65.3 mW of it in the memories (sign-off, estimate): **open** against 130.0 |
+| Scan | 16 chains in clk, one in hclk | 1,943 or 1,944 flops, and 234 | 1,943 or 1,944 flops, and 233 | 1,931 or 1,932 flops, and 234 | 1,931 or 1,932 flops, and 233 |
+| Coverage | 90% of lines and branches | 99.92%, 99.80% | 99.92%, 99.80% | 99.92%, 99.80% | 99.92%, 99.80% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Static IR drop | at most 2% per rail | 1.44% (sign-off); VDD 1.36%, VSS 1.66% by the project's report | 1.33% | 1.50% (sign-off); VDD 1.80%, VSS 1.68% by the project's report | 1.51% (sign-off); VDD 1.80%, VSS 1.69% by the project's report |
+| Power | reported; at most 130.0 mW (release 1.4, the derivative) | 119.1 mW, 50.4 mW of it in the memories (sign-off, estimate) | 118.8 mW (estimate) | 132.00 mW, 65.2 mW of it in the memories (sign-off, estimate): **open** against 130.0 | 131.91 mW, 65.3 mW of it in the memories (sign-off, estimate): **open** against 130.0 |
 | `hresetn` reaches only registers that it resets | no path through logic alone to a clock-gate enable or an unreset register (release 1.5) | passes (`make reset-paths`) | fails: the configuration hold register | passes | fails |
-| Other sign-off checks | pass | pass | pass | not run | pass |
+| Other sign-off checks | pass | pass | pass | pass | pass |
 
 ## Using the repository
 
@@ -211,9 +213,9 @@ share, clock tree after the tree and routed, four-state reset and routed
 timing (each also shown failing on a bad input), and the equivalence check
 of the routed netlist against the RTL, then the goals, whose outline
 figures come from the final layout, and last the dry-run check of both
-configurations and its failing case. It took 23 minutes on 15 cores with an
-empty HOME for commit 3b970a1, on a clean checkout and beside a DRC draw
-of the sign-off command, and its flow builds the block's layout of the
+configurations and its failing case. It took 26 minutes (1,565 s) on 15
+cores with an empty HOME for commit 79210a5, on a clean checkout and beside
+the release bars S15, and its flow builds the block's layout of the
 present RTL (P28's) and the derivative's through placement (P29's).
 
 `CONFIG=tsu_b` selects Stolzite-TSU-B for every target below; it builds in
@@ -225,8 +227,8 @@ whole sign-off in both modes and the project's checks
 `runs/signoff.csv`), and `make release` adds the hand-off package. From a
 clean checkout the release took 2 h 14 min with three cores for the block
 (S13; S5 took 2 h 41 min and at most 33.3 GB of the machine's memory), and
-2 h 37 min and at most 27.5 GB for the derivative (S10; S12 took 3 h 8 min
-beside other runs); it runs outside CI.
+2 h 12 min for the derivative (S14; S10 took 2 h 37 min and at most 27.5
+GB); it runs outside CI.
 
 | Target | Result |
 | --- | --- |
@@ -294,10 +296,6 @@ inputs changes.
   is held at 1; the sign-off command times them (`doc/integration.rst`).
 * Release bars: the block's releases carry the open items above, so the
   release bars of the sign-off command were not applied to them.
-* Stolzite-TSU-B of release 1.5 (P29) has had only the sign-off command's
-  slack check and the project's own reports: its release run (`make release
-  CONFIG=tsu_b SIGNOFF_ARGS=--record` with the block's 1.5 package as
-  `BASE_PACKAGE`), its release bars and its package are still to come.
 * Hold inside the block by the hand-off views' own timing: P28 reads +5.1 ps
   at one scan input of the block (`g_bank[1].u_bank.queue[13][15]`), where
   the sign-off reads no hold below +13.3 ps and the eco stage, timing both
@@ -307,23 +305,24 @@ inputs changes.
 * Stolzite-TSU-B departs from the requirements' memories (16 instead of 14,
   no 256x32 box store) and is offered as a memory option that the chip team
   must accept (DB-4, DB-5). Its own locked limits give power for its own
-  memories, and release runs S10 and S12 passed every check on them. DRC
-  has been judged on P26 in 190 of the die's 551 windows (S12 and a draw
-  with `--seed 3`, `runs/drc-windows-1.4.tsv`), and on P22 in 192 (S10 and
-  `--seed 2`); all four draws together cover 251, and 300 were never drawn.
-* Power of Stolzite-TSU-B against release 1.4's target: 131.91 mW (S12)
-  against 130.0 mW, after three attempts (`release_1_4_power_mw` in
+  memories, and release runs S10, S12 and S14 passed every check on them.
+  DRC has been judged on P29 in 195 of the die's 551 windows (S14 and a
+  draw with `--seed 5`, `runs/drc-windows-1.5-tsu_b.tsv`); 356 were never
+  drawn on it.
+* Power of Stolzite-TSU-B against release 1.4's target: 132.00 mW (S14;
+  S12: 131.91) against 130.0 mW, after three attempts in release 1.4 (`release_1_4_power_mw` in
   `signoff/pending`, `runs/p23-derivative-hold-and-power.rst`). The
   registers' clock pins, the clock tree and the memories, which draw 113.8
   mW, are set by the frozen RTL's enables and clock gates; clock gating of
   the enable registers by synthesis was not tried.
 * Release 1.4's release bars (`signoff run signoff/tsu_b.toml --release` on
-  P26) were never run.
+  P26) were never run; release 1.5's ran as S15.
 
 Figures in this README come from the release runs S5 on commit 12cf7df
-(release 1.1), S12 on commit 77abede (release 1.4) and S13 on commit
-329f50f (release 1.5, the block), from the layout runs P18, P26, P28 and
-P29, and from the sign-off command's slack and power checks on P29 alone
-(`runs/p28-release-1.5-layouts.rst`). The commits after 329f50f add S13's
-recorded figures, the records of release 1.5, the documents' figures of S13
-and P29, and this README.
+(release 1.1), S12 on commit 77abede (release 1.4), S13 on commit 329f50f
+(release 1.5, the block) and S14 on commit b03fc26 (release 1.5,
+Stolzite-TSU-B), from the release bars S15 on commit 79210a5, and from the
+layout runs P18, P26, P28 and P29 (`runs/p28-release-1.5-layouts.rst`).
+The commits after 329f50f add the recorded figures of S13 and S14, the
+records of release 1.5, the documents' figures of S13 and S14, and this
+README.
