@@ -144,7 +144,7 @@ Release 1.2 added the derivative:
 | Item | Release 1.4 |
 | --- | --- |
 | Built by | `make release CONFIG=tsu_b SIGNOFF_ARGS=--record BASE_PACKAGE=...` on a clean checkout of 77abede, run S12: 188 minutes, of them 10,387 s in the sign-off command at three cores, beside trial runs |
-| Release bars | not yet run |
+| Release bars | not run |
 | Hand-off | `build/tsu_b/handoff/tsu-1.4.tar.gz` (SHA-256 6130d4f2…aff2), built by `make handoff` on commit 800da6c from S12's views: the derivative's views, reports and documents in `tsu_b/`, and `tsu-1.1.tar.gz`, the package of release 1.1, byte for byte (checked against its recorded checksum: OK), with a `RELEASE` file and SHA-256 checksums; S12's own `make release` had built one that named 77abede with S12's record uncommitted |
 
 | Item | Release 1.3 |
