@@ -69,9 +69,12 @@ One record leaves for each surviving triangle, in input order, with the
 layout of the specification's record table. Bits 423:365 are zero.
 ``m_rec_tvalid`` is low while the core is in reset. While the record FIFO
 holds records and ``m_rec_tready`` is high, one record leaves every cycle.
-With the record FIFO empty, a survivor's record is valid 27 ``clk`` cycles
-after its beat is accepted: ``m_rec_tvalid`` rises at the 26th rising edge
-after the edge that accepts the beat (``make doc-figures``).
+With the record FIFO empty and ``s_vtx_tready`` high from the beat's
+acceptance until its record is valid, a survivor's record is valid 27 ``clk``
+cycles after its beat is accepted: ``m_rec_tvalid`` rises at the 26th rising
+edge after the edge that accepts the beat (``make doc-figures``). A survivor
+that the batch controller's stall holds in a lane front comes later
+(specification, section Flow control).
 
 The consumer must take records without waiting for bin-list words: record
 back-pressure stops the front end once the record FIFO and the stages behind

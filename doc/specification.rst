@@ -774,14 +774,18 @@ lands 10 to 14 ``clk`` cycles after the synchronized reset falls (11 to 16
 after ``rst_n`` rises), because each synchronizer that resolves late adds a
 cycle of its own clock. Where ``hresetn`` rises after ``rst_n``, the first
 transfer starts at the second ``hclk`` edge that sees ``hresetn`` high, when
-the fabric reset register has fallen. It lands at the sixth or seventh
-``clk`` edge after the first ``hclk`` edge that sees ``hresetn`` high (3.9 to
-4.5 ns at the rated clocks), and ``s_vtx_tready`` rises at the seventh or
-eighth (4.5 to 5.2 ns), a ``clk`` cycle later for a synchronizer that
-resolves late (``make doc-figures``, over 25 phases of ``hclk``). The flush
-travels as a toggle bit in the held set, so a capture repeated after a reset
-cannot flush twice. A flush carried by the first transfer after a core reset
-is dropped, since the core holds nothing to close then.
+the fabric reset register has fallen, or later while the core reset's
+synchronizer into ``hclk`` is still high. It lands at the later of two times:
+within the range after ``rst_n`` above, or at the sixth or seventh ``clk``
+edge after the first ``hclk`` edge that sees ``hresetn`` high (3.9 to 4.5 ns
+at the rated clocks). Where the second is the later, ``s_vtx_tready`` rises at
+the seventh or eighth (4.5 to 5.2 ns), a ``clk`` cycle later for a
+synchronizer that resolves late (``make doc-figures``, over 25 phases of
+``hclk``, with ``hresetn`` released at the first ``hclk`` edge 100 ``clk``
+cycles after ``rst_n`` rises). The flush travels as a toggle bit in the held
+set, so a capture repeated after a reset cannot flush twice. A flush carried
+by the first transfer after a core reset is dropped, since the core holds
+nothing to close then.
 
 The hold registers of both crossings have no reset. Each changes only when its
 request toggles, and a reset that changed it while the other side was
